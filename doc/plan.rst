@@ -1,0 +1,595 @@
+..
+   ===========================================================================
+   plan.rst
+   Enfield-DLS specification and implementation plan
+   ===========================================================================
+
+=====================================
+Enfield-DLS specification and plan
+=====================================
+
+1 Design
+========
+
+Enfield-DLS is the downlink MAC scheduler of one 100 MHz NR carrier. In
+each 0.5 ms slot it ranks up to 256 UEs on each of 18 subbands by a
+proportional-fair metric, assigns the subbands, and streams the grants to
+downlink PHY control. It is hardened once as the ASAP7 macro
+``enfield_dls`` and the chip abuts four copies in one row. The block is one
+flat sign-off level with seven SRAM macros.
+
+The slot has 273 PRBs in 18 subbands. Subbands 0 to 16 hold 16 PRBs each
+and subband 17 holds the last PRB.
+
+The lane count ``LANES`` sets the size. Subband ``s`` is handled by lane
+``s mod LANES`` in phase ``s div LANES``, so one UE takes ``18 / LANES``
+cycles. Only 6 and 9 lanes divide the 18 subbands, so ``LANES`` is 6
+(3 cycles a UE) or 9 (2 cycles a UE). The value chosen after trial
+synthesis is recorded in section 10.
+
+2 Function
+==========
+
+2.1 Slot sequence
+-----------------
+
+L2 sends the reports for slot n+1 while slot n is scheduled. They are
+written into the shadow half of the double-buffered SRAMs. A strobe then
+swaps the banks and starts the decision for the reports just received.
+
+Cycle 0 of a decision is the ``core_clk`` edge at which the strobe register
+captures the rising strobe. The decision ends when the end-of-slot beat is
+accepted on the grant stream. The steps are listed in the table below.
+
+.. list-table:: Decision steps
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Step
+     - Work
+     - Cycles (6 lanes)
+   * - Swap
+     - The shadow banks become active, the reported maps move, the drained
+       mask and served table clear, the lanes load a committed rate table
+     - 1
+   * - Retransmissions
+     - The queue entries present at the swap are served first, one per
+       free subband, overlapped with pass 1
+     - up to 4 per entry, hidden
+   * - Metric pass k
+     - Every UE through the lanes, best two candidates per subband
+     - 768 + 8
+   * - Assignment k
+     - Unassigned subbands in descending winner metric, with buffer
+       deduction
+     - at most 3 + 4 x 18
+   * - Rescan
+     - Passes 2 to 4, with drained UEs masked, while the end condition of
+       section 2.6 is not met
+     -
+   * - End of slot
+     - The end-of-slot beat
+     - 2
+   * - Worst case
+     - Four passes
+     - about 3,420 of 4,000
+   * - Update sweep
+     - EWMA of all 256 UEs into the shadow throughput bank, after the
+       sequencer ends
+     - about 800, outside the 4,000
+
+A strobe is a rising edge of the registered ``strobe_in``. A strobe is
+accepted when the block is idle: no decision, no update sweep and no
+initialization is running. Any other strobe is an overrun (section 2.8).
+
+2.2 Eligibility
+---------------
+
+A UE is eligible on subband ``s`` in a pass when all of the following hold.
+
+- Its bit in the active reported map is set (it was reported for this
+  slot).
+- Its active buffer-status word is above zero.
+- It is not in the drained mask.
+- The rate-table entry of its CQI on subband ``s`` is not zero.
+
+2.3 Metric
+----------
+
+The metric is computed bit-exactly as follows, with all quantities
+unsigned.
+
+1. ``T`` is bits 31:0 of the UE's active throughput word. A ``T`` of zero
+   is taken as 1.
+2. ``p`` is the position of the most significant one of ``T`` (0 to 31),
+   and ``Er = 31 - p``.
+3. ``i`` is the six bits below the leading one, that is bits 30:25 of
+   ``T << (31 - p)``.
+4. ``M = RECIP[i]``, with ``RECIP[i] = floor((2^22 - 1) / (64 + i))``.
+   ``M`` lies in 33,025 to 65,535, so bit 15 is always set. The table is
+   fixed.
+5. ``w`` is the QoS weight, bits 35:32 of the throughput word (0 to 15).
+6. ``c`` is the UE's CQI on subband ``s`` and ``r = RATE[c]`` its 16-bit
+   rate-table entry. ``z`` is the number of leading zeros of ``r`` (0 to
+   15) and ``R = r << z``, so bit 15 of ``R`` is set.
+7. ``P = M x R`` (32 bits) and ``n = P[31]``. The mantissa is
+   ``P[31:8]`` when ``n`` is 1 and ``P[30:7]`` when it is 0 (24 bits).
+8. The exponent is ``e = Er + w + n - z``, limited to 0 at the bottom and
+   31 at the top.
+9. The metric is ``e x 2^24 + mantissa`` (29 bits).
+
+The metric orders UEs by ``2^w x r / T`` under a plain unsigned compare,
+up to the truncations above. Where the exponent saturates, the mantissas
+alone decide. The reciprocal part (steps 1 to 5) is computed once per UE
+and broadcast to every lane; the rate normalization (step 6) is done when
+the lane tables load.
+
+2.4 Candidate lists
+-------------------
+
+Each subband keeps the best two (metric, UE, CQI) entries of the current
+pass, with a valid bit. The lists are cleared at the start of every pass.
+UEs enter in ascending index. A new eligible entry replaces candidate 1
+when candidate 1 is invalid or the new metric is strictly greater; the
+old candidate 1 then moves to candidate 2. Otherwise it replaces
+candidate 2 when candidate 2 is invalid or the new metric is strictly
+greater. Ties therefore keep the lower UE index. Ineligible entries change
+nothing.
+
+2.5 Assignment
+--------------
+
+After pass k has updated its last candidate, the subbands that are still
+unassigned and have a valid candidate 1 are ranked once by candidate 1's
+metric, in descending order. Equal metrics rank the lower subband first.
+The ranking is not revised when a UE drains later in the same pass.
+
+The subbands are then taken in rank order. A subband is granted to
+candidate 1 if that UE is not drained, else to candidate 2 if it is valid
+and not drained. Otherwise the subband stays unassigned for the next pass.
+
+The grant size is ``g = min(est, remaining)``.
+
+- ``est = ceil(r x PRB / 64)`` bytes, where ``r`` is the raw rate-table
+  entry of the candidate's CQI and ``PRB`` is 16 for subbands 0 to 16 and 1
+  for subband 17. That is ``ceil(r / 4)`` and ``ceil(r / 64)``. The
+  largest ``est`` is 16,384 bytes.
+- ``remaining`` is the UE's buffer less the bytes already granted to it in
+  this decision. At its first grant of the decision the UE is entered into
+  the served table with its active buffer-status value.
+
+The grant deducts ``g`` from ``remaining`` and adds it to the UE's served
+bytes. A UE whose ``remaining`` reaches zero enters the drained mask at
+once, so later subbands of the same ranking see it drained.
+
+2.6 Passes and the end of a decision
+------------------------------------
+
+The sequencer ends after the assignment of pass k when any of the
+following holds.
+
+- All 18 subbands are assigned (by retransmissions or grants).
+- Pass k had no valid candidate 1 on any subband that was unassigned at
+  its start.
+- k is 4.
+
+It then queues the end-of-slot beat, which carries ``grant_tlast``, the
+slot count, the number of grants and the number of passes. The beat is
+sent also when there are no grants. The update sweep starts when the
+end-of-slot beat has been queued.
+
+2.7 Retransmissions
+-------------------
+
+The retransmission queue is one circular queue of 64 entries in
+``u_rtx_mem``. At the swap, the sequencer takes the number ``N`` of
+entries in the queue and pops exactly those, in order, while pass 1 runs.
+An entry whose subband is not yet taken in this decision is granted and
+takes the subband. An entry whose subband is taken goes back to the tail
+of the queue for the next slot, behind any entries requeued before it.
+
+From the strobe until the ``N`` entries are done, ingest holds back every
+retransmission record, so a requeued entry always finds a free place and
+the order in the queue does not depend on timing. New records then follow
+the requeued entries.
+
+A retransmission grant carries the entry's HARQ process and
+``16 x size`` bytes. It leaves the buffer, served table and throughput of
+the UE unchanged. A retransmission record whose subband is above 17, or
+that finds the queue full, is dropped and counted.
+
+2.8 Overrun
+-----------
+
+A strobe that arrives while a decision, an update sweep or the
+initialization after reset is running is counted as an overrun, forwarded
+east like any strobe, and otherwise ignored by the decision logic. It
+clears the shadow reported map and ends the ingest hold of section 4.1, so
+that the reports of two slots are never merged. Pending throughput resets
+(section 2.9) are kept.
+
+2.9 Throughput update
+---------------------
+
+The average throughput ``T`` is in bytes per slot with 8 fractional bits.
+After the sequencer ends, the update sweep writes for every UE ``u`` the
+shadow throughput word as follows.
+
+- If a report with the reset flag has been received for ``u`` since the
+  last swap (the reset-pending map), the shadow word keeps the initial
+  throughput that the report wrote.
+- Otherwise bits 31:0 become ``min(2^32 - 1, T - (T >> 6) + 4 x S)``,
+  where ``T`` is the active word's throughput and ``S`` the bytes granted
+  to ``u`` in this decision by new grants (0 if none).
+
+The weight field of the shadow word is kept. A report writes the shadow
+word through the same read-modify-write port: with the reset flag it sets
+bits 31:0 to the initial throughput shifted left by 8, and always it sets
+the weight. Both orders of report and sweep give the same word.
+
+2.10 Rate table
+---------------
+
+The 16-entry CQI-to-rate table is written over the register ring into a
+staging copy. A write to the commit register marks the table pending.
+Any later staging write cancels a pending commit. At the first accepted
+strobe with the commit pending, every lane loads the whole table, and the
+pending mark clears. A table is therefore never used half-written and
+never changes within a decision. After reset the lane tables and the
+staging copy hold zeros, so no UE is eligible until a table is committed.
+
+3 Memories
+==========
+
+Each SRAM is a kit macro behind the wrapper ``dls_sram``. The instance
+names below are the ones that scripts find by query.
+
+.. list-table:: SRAM instances
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Word
+   * - ``u_cqi_mem0``, ``u_cqi_mem1``
+     - ``fakeram_256x128``
+     - CQI of subband s in bits 4s+3:4s (bits 71:0); bits 127:72 written 0
+   * - ``u_thr_mem0``, ``u_thr_mem1``
+     - ``fakeram_256x64``
+     - throughput in bits 31:0, QoS weight in bits 35:32, bits 63:36
+       written 0
+   * - ``u_bsr_mem0``, ``u_bsr_mem1``
+     - ``fakeram7_256x32``
+     - buffer bytes in bits 23:0, bits 31:24 written 0
+   * - ``u_rtx_mem``
+     - ``fakeram7_64x28``
+     - UE in bits 27:20, subband in 19:15, HARQ process in 14:11, size in
+       16-byte units in 10:0
+
+Bank 0 of each pair is active after reset. Ownership is fixed by bank, as
+the table below shows.
+
+.. list-table:: Memory ownership
+   :header-rows: 1
+
+   * - Memory
+     - Active bank
+     - Shadow bank
+   * - CQI
+     - read by metric passes
+     - written by ingest
+   * - Buffer status
+     - read by metric passes and by the sequencer at a UE's first grant
+     - written by ingest
+   * - Throughput
+     - read by metric passes and the update sweep
+     - read and written by ingest and the sweep through one
+       read-modify-write port, one whole operation at a time
+   * - Retransmission queue
+     - popped and requeued by the sequencer, pushed by ingest
+     -
+
+After ``core_rst_n`` the block clears both throughput banks to zero (256
+cycles, both banks in parallel) before it accepts ingest beats or
+strobes. The other SRAMs are read only where a report or a push has
+written them, so their power-up contents do not matter.
+
+The served table holds up to 18 UEs with their remaining and served
+bytes, so no SRAM is read-modify-written during assignment. The
+reported maps (active and shadow), the drained mask and the
+reset-pending map are 256-bit registers.
+
+4 Clocks, resets and modes
+==========================
+
+.. list-table:: Clocks, resets and modes
+   :header-rows: 1
+   :widths: 18 14 22 46
+
+   * - Name
+     - Kind
+     - Value
+     - Notes
+   * - ``core_clk``
+     - clock
+     - 1017.25 ps (983.04 MHz)
+     - all scheduling logic and SRAMs, 8 times the 122.88 MHz sample clock
+   * - ``ring_clk``
+     - clock
+     - 20 ns (50 MHz)
+     - ring node, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - reset
+     - active low
+     - asserted asynchronously, released through a synchronizer
+   * - ``ring_rst_n``
+     - reset
+     - active low
+     - the same for the ring domain
+   * - ``func``
+     - mode
+     - both clocks at speed
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - mode
+     - both clocks at 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+4.1 Reset of each domain
+------------------------
+
+Each reset synchronizer has two flops that assert asynchronously and
+release on the clock, followed by two plain flops. The output of the
+plain flops is the domain's synchronous reset and also gates the port
+handshakes. Handshake outputs therefore change only after a clock edge,
+never during the setup window of a running neighbour. Registers use the
+synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Every clock gate opens while its domain's reset is
+asserted, so that the synchronous reset reaches gated registers. In
+``test_mode`` the reset ports drive the resets directly.
+
+A reset of ``core_clk`` alone does the following.
+
+- From the second ``core_clk`` edge after ``core_rst_n`` falls,
+  ``ingest_tready`` and ``grant_tvalid`` are low until the reset has been
+  released and the initialization of section 3 has ended
+  (``ingest_tready``), or a new grant is queued (``grant_tvalid``). A
+  pending grant beat is withdrawn.
+- All decision, ingest, sequencer, sweep and register state returns to
+  idle: no decision runs, the queue is empty, the maps and tables are
+  clear, the counters are zero and bank 0 is active.
+- The strobe register is not held by the reset: ``strobe_out`` keeps
+  following ``strobe_in``.
+- A ring access in progress is aborted with the error flag (section
+  4.2).
+
+A reset of ``ring_clk`` alone does the following.
+
+- The ring node returns to idle and its holding register and error flag
+  clear. A pending access is abandoned. It is never replayed, and the core
+  side sees the request fall.
+- The ring forward registers are not held by the reset, so packets keep
+  moving east with their hop counts decremented. A packet addressed to a
+  copy in reset leaves unserved.
+
+The minimum length of each reset is 100 ns (5 ``ring_clk`` cycles, about
+98 ``core_clk`` cycles). It covers the synchronizers and plain flops of
+both domains, the clock-gate opening and the handshake abort, in which the
+other domain sees the reset through its own two-flop synchronizer.
+
+4.2 Ring-to-core handshake
+--------------------------
+
+A ring access reaches the core registers through a four-phase handshake.
+The ring side holds address, data and direction stable while its request
+is high. The core side samples the request through a two-flop
+synchronizer, performs the access in one cycle, holds the read data and
+raises its acknowledge. The ring side samples the acknowledge through a
+two-flop synchronizer, takes the read data and drops the request. The
+core side then drops the acknowledge, and the ring side returns to idle
+when it sees the acknowledge low.
+
+Each side sees the other's reset through a synchronizer. When the ring
+side sees the core in reset with a request pending, it drops the request,
+sets the error flag and counts the access as aborted. The core side sees a
+ring reset as a falling request. No access is replayed.
+
+5 Units and pipeline
+====================
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Top
+     - ``enfield_dls``
+     - instances, ``LANES`` parameter, SRAM wrappers
+   * - Ingest
+     - ``dls_ingest``
+     - port registers, skid buffer, record decode, shadow writes,
+       retransmission pushes
+   * - Slot control
+     - ``dls_slot_ctrl``
+     - strobe register, bank select, pass and phase sequencing, overrun,
+       initialization
+   * - Reciprocal
+     - ``dls_recip``
+     - leading-one normalize, 64-entry table, QoS weight
+   * - Lane
+     - ``dls_lane``
+     - rate-table copy, 16x16 multiply, metric
+   * - Candidate list
+     - ``dls_cand_list``
+     - best two (metric, UE, CQI) of one subband, single-cycle update
+   * - Sequencer
+     - ``dls_sequencer``
+     - retransmission service, ranking, assignment, served table, drained
+       mask
+   * - Grant
+     - ``dls_grant``
+     - grant FIFO and output registers
+   * - Throughput update
+     - ``dls_thr_update``
+     - update sweep and the shadow read-modify-write port
+   * - Ring node
+     - ``dls_ring_node``
+     - packet forward and decode, handshake ring side, in ``ring_clk``
+   * - Registers
+     - ``dls_regs``
+     - handshake core side, register file, rate-table staging
+   * - Wrappers
+     - ``dls_sram``, ``dls_clock_gate``, ``dls_sync``, ``dls_reset_sync``
+     - macro, ICG cell, synchronizer and reset synchronizer
+
+The metric pipeline runs from SRAM read to candidate-list update in 8
+cycles, as the table below shows.
+
+.. list-table:: Metric pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - UE counter drives the active banks' addresses, read enable once per
+       UE
+   * - 1
+     - SRAM access; reported and drained bits read from their registers
+   * - 2
+     - read registers and bank mux; leading-one detect of the throughput
+   * - 3
+     - normalize, reciprocal table, exponent and QoS weight
+   * - 4
+     - registered broadcast of the reciprocal to each lane; rate lookup by
+       CQI
+   * - 5
+     - multiply, partial products compressed
+   * - 6
+     - multiply, final add, one-bit normalize, exponent
+   * - 7
+     - candidate-list update: a 29-bit compare against two entries and
+       reorder, in one cycle
+
+Each lane holds its multiplier, its own copy of the 16-entry rate table in
+normalized form (16-bit mantissa, 4-bit shift) and the candidate lists of
+its subbands, so no product crosses the block.
+
+6 Floorplan, power and clock
+============================
+
+The outline is a 3:2 rectangle at 54% starting utilization, counting
+standard cells and macros against the core. It is fixed at RTL freeze from
+the synthesized and scan-inserted area.
+
+- The CQI pair stands at the west side, the throughput and buffer-status
+  pairs at the east side, mirrored so that each pair's pin edges face a
+  shared channel of at least 14 um, where the bank muxes and read
+  registers sit. The retransmission queue sits near the sequencer.
+- The lane tiles form a row across the middle with the reciprocal unit at
+  its east end beside the throughput pair. The sequencer and grant logic
+  lie south of the tiles, ingest north of them.
+- North pins are spread over the middle of the north edge above the
+  ingest logic, south pins over the grant logic. Ring and strobe pins
+  share one y band on the west and east edges, clear of the SRAMs, at
+  identical offsets.
+- Signals route on M1 to M7. The grid is M1 and M2 rails with via stacks
+  to an M8 and M9 mesh, whose M9 straps are the supply pins. SRAM supply
+  pins on M4 are strapped into it. The static drop is at most 2.5% per
+  rail with the SRAM loads of section 9.
+- ``core_clk`` enters at the middle of the north edge. The tree is built
+  with a wire model of the clock layers, SRAM clock pins hang on the
+  register tree, and insertion is at most 350 ps at SS with skew within
+  80 ps.
+- Synthesis maps to LVT and RVT. SLVT is used only where a path needs it,
+  at most 28% of cells.
+- Full scan has eight chains, seven on ``core_clk`` and one on
+  ``ring_clk``, stitched by placement. No chain ends on a synchronizer's
+  first stage.
+
+7 Timing budgets
+================
+
+The ``core_clk`` period is 1017.25 ps. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps, with 5% OCV on cells and nets. The SRAMs have a typical
+view only, so their delays are derated by 10%. Their 218 ps
+clock-to-output then becomes 240 ps, and the read data is registered in
+the next cycle.
+
+Every port is registered next to its pin. External delays count from the
+mean clock arrival at the registers.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Left inside the block
+   * - north ingest, in and out
+     - 460 ps
+     - about 500 ps
+   * - south grant, in and out
+     - 510 ps
+     - about 440 ps
+   * - west and east strobe
+     - 360 ps
+     - about 600 ps
+   * - ring ports
+     - 8 ns of ``ring_clk``
+     - about 11 ns
+   * - scan ports
+     - 30% of the clock period
+     - about 70%
+
+In ``shift`` every port has 30% of 10 ns.
+
+The decision length is at most 4,000 cycles for 256 reported UEs without
+back-pressure. At 6 lanes four passes take
+``1 + 4 x (776 + 75) + 2`` = 3,407 cycles, plus a few cycles of
+handover between steps.
+
+8 Verification
+==============
+
+The reference model is the Python model in ``model/``. It generates the
+directed and random cases of the testbench into ``tests/cases/``. The
+testbench is self-checking and compares every grant beat with the model.
+Its workload run prints ``FIGURE decision_cycles N``, the longest decision
+of the run, with 256 reported UEs, ``grant_tready`` held high, and slots
+that need all four passes.
+
+9 Targets
+=========
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Clock
+     - ``core_clk`` 983.04 MHz, ``ring_clk`` 50 MHz
+   * - Setup corner
+     - SS, 0.63 V, 100 C, 5% OCV
+   * - Hold corners
+     - SS and FF
+   * - Uncertainty
+     - setup 30 ps, hold 8 ps
+   * - ``core_clk`` insertion
+     - at most 350 ps at SS, skew within 80 ps
+   * - SLVT share
+     - at most 28% of cells
+   * - Static IR drop
+     - at most 2.5% per rail
+   * - SRAM loads
+     - 2.0 mW (256x128), 1.2 mW (256x64), 0.8 mW (256x32), 0.3 mW (64x28)
+   * - Decision length
+     - at most 4,000 cycles
+   * - Timing models
+     - Liberty at SS, TT and FF, port timing within 10 ps of the routed
+       macro
+
+10 Size
+=======
+
+The lane count is chosen from the first synthesis: 6 or 9, whichever
+comes nearer 50,000 placed cells. The figures and the choice are in the
+run record of the trial synthesis.
