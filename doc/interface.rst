@@ -255,7 +255,7 @@ reset of ``core_clk`` withdraws it.
      - slot count: accepted strobes since reset, this one included, modulo
        65,536
    * - 45:41
-     - grants in this decision, 0 to 18
+     - grants in this decision, retransmission grants included, 0 to 18
    * - 40:38
      - metric passes run, 1 to 4
    * - 37:0
@@ -362,8 +362,8 @@ zero and ignore writes.
      - ``COMMIT``
      - RW
      - 0
-     - a write marks the staging table pending; bit 0 reads the pending
-       mark
+     - a write of any value marks the staging table pending; bit 0 reads
+       the pending mark
    * - 0x02
      - ``STATUS``
      - RO

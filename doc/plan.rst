@@ -106,7 +106,7 @@ unsigned.
 3. ``i`` is the six bits below the leading one, that is bits 30:25 of
    ``T << (31 - p)``.
 4. ``M = RECIP[i]``, with ``RECIP[i] = floor((2^22 - 1) / (64 + i))``.
-   ``M`` lies in 33,025 to 65,535, so bit 15 is always set. The table is
+   ``M`` lies in 33,026 to 65,535, so bit 15 is always set. The table is
    fixed.
 5. ``w`` is the QoS weight, bits 35:32 of the throughput word (0 to 15).
 6. ``c`` is the UE's CQI on subband ``s`` and ``r = RATE[c]`` its 16-bit
@@ -169,12 +169,14 @@ The sequencer ends after the assignment of pass k when any of the
 following holds.
 
 - All 18 subbands are assigned (by retransmissions or grants).
-- Pass k had no valid candidate 1 on any subband that was unassigned at
-  its start.
+- Assignment k found no subband to rank, that is no unassigned subband
+  with a valid candidate 1. Retransmission grants are made before
+  assignment 1 begins.
 - k is 4.
 
 It then queues the end-of-slot beat, which carries ``grant_tlast``, the
-slot count, the number of grants and the number of passes. The beat is
+slot count, the number of grants (retransmission grants included) and
+the number of passes. The beat is
 sent also when there are no grants. The update sweep starts when the
 end-of-slot beat has been queued.
 
