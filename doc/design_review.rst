@@ -1,0 +1,174 @@
+..
+   ===========================================================================
+   design_review.rst
+   Findings of the plan reviews and their cover
+   ===========================================================================
+
+=====================================
+Enfield-DLS design review
+=====================================
+
+1 First review
+==============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing
+case, and the plan was changed. The last column names the testbench run
+(``case=NAME`` or ``test=NAME``) or the run record that covers it.
+
+.. list-table:: First review findings
+   :header-rows: 1
+   :widths: 7 28 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A slot with no eligible UE and no retransmission sends no grant, so
+       no last grant exists, the sweep never starts and every later strobe
+       is an overrun.
+     - high
+     - Every decision ends with one end-of-slot beat (tlast, slot count,
+       grants, passes), also with zero grants. The sweep starts after it.
+     - ``case=directed`` (idle slot, first strobe after reset, all grants
+       in pass 1)
+   * - DR-02
+     - A toggle handshake between ring and core sees a false acknowledge
+       or a false request after a reset of one side, and replays a write.
+     - high
+     - Four-phase handshake. Each side sees the other's reset through a
+       synchronizer, and a reset aborts a pending access with an error
+       flag. No access is replayed.
+     - ``test=ring_reset``, ``test=resets_crossing``
+   * - DR-03
+     - A ring read cannot put its data into the passing packet, because
+       the round trip into ``core_clk`` takes about three ring cycles.
+     - high
+     - Split-phase read: the read packet captures into a holding register
+       and a later collect packet carries the data out with a valid flag.
+     - ``test=ring`` (every register over all four hop counts)
+   * - DR-04
+     - More than 18 queued retransmissions, or two on one subband,
+       double-book a subband or lose a retransmission.
+     - high
+     - One retransmission per free subband. A blocked entry returns to the
+       tail for the next slot. Only a push into a full queue is dropped and
+       counted.
+     - ``case=rtx``
+   * - DR-05
+     - Registered ``ingest_tready`` and ``grant_tvalid`` stay high for one
+       edge after ``core_rst_n`` falls, so a beat enters logic being reset.
+     - high
+     - Both are gated after their port registers by the reset
+       synchronizer's output. Since the second review (case 5) that output
+       comes from two plain flops, and the same signal resets the logic.
+     - ``test=core_reset`` with the bench's reset assertion
+   * - DR-06
+     - Registers behind a closed clock gate never see the synchronous
+       reset, so old reports are scheduled after a reset.
+     - high
+     - Clock gates open while their domain's reset is asserted.
+     - ``test=core_reset`` (reset during ingest, then a strobe); the
+       four-state reset run
+   * - DR-07
+     - The metric compares the raw product, so a UE with a 24 times
+       smaller metric can win, and a zero rate wins with a zero-byte
+       grant.
+     - high
+     - Rates held normalized with their shift. One-bit normalize of the
+       product, exponent with saturation. A zero rate is ineligible.
+     - ``case=directed`` (ordering pairs, extreme values, ties); model
+       tests
+   * - DR-08
+     - A copy held in reset stops the strobe and ring traffic of every
+       copy east of it.
+     - high
+     - Strobe and ring forward registers are not held by the local reset.
+       A packet addressed to a copy in reset leaves unserved.
+     - ``test=ring_reset``, ``test=core_reset``
+   * - DR-09
+     - A rate-table reload over several ring packets meets a strobe, which
+       loads a half-written table.
+     - medium
+     - The lanes load from the staging copy at the first accepted strobe
+       after a commit. The pending mark is readable.
+     - ``case=table``
+   * - DR-10
+     - An 11-bit byte field holds only 2,047 bytes, less than a large
+       grant.
+     - medium
+     - The size field counts 16-byte units. The largest grant is 16,384
+       bytes, 1,024 units.
+     - ``case=directed`` (largest grant), ``case=rtx``; model tests
+   * - DR-11
+     - At 7 or 8 lanes a UE still takes 3 cycles, so extra lanes would
+       only idle.
+     - medium
+     - ``LANES`` is 6 or 9. The size is corrected, not padded.
+     - trial synthesis run record
+   * - DR-12
+     - The size table did not add up.
+     - medium
+     - Size rederived from field widths, outline fixed from synthesis at
+       RTL freeze.
+     - trial synthesis run record
+
+2 Second review
+===============
+
+A second reading of the plan and the requirements gave the cases below.
+Each was settled in the specification and has a test.
+
+.. list-table:: Second review cases
+   :header-rows: 1
+   :widths: 7 28 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Reports for two slots merge in one shadow bank when L2 goes on
+       after ``tlast``, or after an ignored strobe.
+     - high
+     - ``ingest_tready`` stays low from ``tlast`` to the next strobe. An
+       overrun strobe clears the shadow reported map and keeps pending
+       throughput resets.
+     - ``case=tlast``, ``case=overrun``
+   * - R2-2
+     - A requeued retransmission loses its place to a new push and is
+       dropped, or its order depends on timing.
+     - high
+     - Pushes wait from the strobe until the entries present at the swap
+       are done.
+     - ``case=rtx``
+   * - R2-3
+     - Back-to-back ring writes to one copy arrive faster than the
+       four-phase handshake takes them.
+     - high
+     - A packet that finds the handshake busy is marked busy and not
+       served. The spacing is 12 ring cycles header to header.
+     - ``test=ring``
+   * - R2-4
+     - Staging writes after a commit give the lanes a mixed table at the
+       next strobe.
+     - medium
+     - A staging write cancels a pending commit.
+     - ``case=table``
+   * - R2-5
+     - The asynchronous reset reaches running neighbours through the
+       stream handshakes within their setup window.
+     - high
+     - Two plain flops after the synchronizer. Their output gates the
+       handshakes and resets the logic.
+     - ``test=core_reset`` with the bench's reset assertion
+   * - R2-6
+     - The subband order is undefined when a winner drains or metrics
+       tie.
+     - medium
+     - Subbands are ranked once per pass by candidate 1's metric. Ties go
+       to the lower subband.
+     - ``case=directed``; model tests
