@@ -447,6 +447,9 @@ or resource.
    * - Rate-table staging write and commit
      - A staging write cancels a pending commit. The lanes keep their
        last loaded table until a commit meets an accepted strobe.
+   * - Commit write in the cycle of a table load
+     - The load takes the table as it stands and the commit stays pending
+       for the next accepted strobe.
    * - Ring read or write while the handshake is busy
      - Marked busy, not served; the pending access goes on.
    * - Collect before the read data is back

@@ -49,9 +49,10 @@ accepted on the grant stream. The steps are listed in the table below.
      - Work
      - Cycles (6 lanes)
    * - Swap
-     - The shadow banks become active, the reported maps move, the drained
-       mask and served table clear, the lanes load a committed rate table
-     - 1
+     - Records already accepted at the port are written, then the shadow
+       banks become active, the reported maps move, the drained mask and
+       served table clear, and the lanes load a committed rate table
+     - 2 to 6
    * - Retransmissions
      - The queue entries present at the swap are served first, one per
        free subband, overlapped with pass 1
@@ -62,7 +63,7 @@ accepted on the grant stream. The steps are listed in the table below.
    * - Assignment k
      - Unassigned subbands in descending winner metric, with buffer
        deduction
-     - at most 3 + 4 x 18
+     - ranking 18 + 4, then at most 5 a subband
    * - Rescan
      - Passes 2 to 4, with drained UEs masked, while the end condition of
        section 2.6 is not met
@@ -72,7 +73,7 @@ accepted on the grant stream. The steps are listed in the table below.
      - 2
    * - Worst case
      - Four passes
-     - about 3,420 of 4,000
+     - about 3,560 of 4,000
    * - Update sweep
      - EWMA of all 256 UEs into the shadow throughput bank, after the
        sequencer ends
@@ -206,8 +207,8 @@ that finds the queue full, is dropped and counted.
 A strobe that arrives while a decision, an update sweep or the
 initialization after reset is running is counted as an overrun, forwarded
 east like any strobe, and otherwise ignored by the decision logic. It
-clears the shadow reported map and ends the ingest hold of section 4.1, so
-that the reports of two slots are never merged. Pending throughput resets
+clears the shadow reported map and ends the ingest hold after
+``ingest_tlast``, so that the reports of two slots are never merged. Pending throughput resets
 (section 2.9) are kept.
 
 2.9 Throughput update
@@ -237,8 +238,9 @@ staging copy. A write to the commit register marks the table pending.
 Any later staging write cancels a pending commit. At the first accepted
 strobe with the commit pending, every lane loads the whole table, and the
 pending mark clears. A table is therefore never used half-written and
-never changes within a decision. After reset the lane tables and the
-staging copy hold zeros, so no UE is eligible until a table is committed.
+never changes within a decision. After reset the staging copy holds
+zeros and the lanes treat every entry as zero, so no UE is eligible until
+a table is committed.
 
 3 Memories
 ==========
@@ -367,8 +369,8 @@ A reset of ``core_clk`` alone does the following.
 A reset of ``ring_clk`` alone does the following.
 
 - The ring node returns to idle and its holding register and error flag
-  clear. A pending access is abandoned. It is never replayed, and the core
-  side sees the request fall.
+  clear. A pending access is abandoned by the ring side and never
+  replayed. The core side sees the request fall.
 - The ring forward registers are not held by the reset, so packets keep
   moving east with their hop counts decremented. A packet addressed to a
   copy in reset leaves unserved.
@@ -391,9 +393,11 @@ core side then drops the acknowledge, and the ring side returns to idle
 when it sees the acknowledge low.
 
 Each side sees the other's reset through a synchronizer. When the ring
-side sees the core in reset with a request pending, it drops the request,
-sets the error flag and counts the access as aborted. The core side sees a
-ring reset as a falling request. No access is replayed.
+side sees the core in reset with a request pending, it drops the request
+and sets the error flag, which the next collect reports. This holds also
+when the core had done the access but its acknowledge had not yet been
+seen. The core side sees a ring reset as a falling request, and an access
+that it has already taken completes. No access is replayed.
 
 5 Units and pipeline
 ====================
@@ -545,8 +549,8 @@ mean clock arrival at the registers.
 In ``shift`` every port has 30% of 10 ns.
 
 The decision length is at most 4,000 cycles for 256 reported UEs without
-back-pressure. At 6 lanes four passes take
-``1 + 4 x (776 + 75) + 2`` = 3,407 cycles, plus a few cycles of
+back-pressure. At 6 lanes four passes take at most
+``6 + 4 x (776 + 22 + 5 x 18) + 2`` = 3,560 cycles, plus a few cycles of
 handover between steps.
 
 8 Verification
