@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Tool commands behind the flow targets
+# ----------------------------------------------------------------------------
+# Included by flow/flow.mk. Every command line that names a tool of the team
+# stands here, so that a change of tools touches only this folder.
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL   ?= laypnr
+
+# synthesis: script, file list, SDC, output folder, threads, top parameters
+SYNTH_RUN   = $(SYNTH_TOOL) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) $(TOP_PARAMETERS)
+
+# layout: one stage script, from the repository root
+PNR_RUN     = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) SLVT_REPAIR=$(SLVT_REPAIR) $(PNR_TOOL) -exit
