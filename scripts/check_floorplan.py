@@ -1,0 +1,534 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py
+# Floorplan, pin, scan and layer targets of the placed block
+# ----------------------------------------------------------------------------
+"""Holds the placed design and the flow settings to the floorplan targets.
+
+Usage: check_floorplan.py --floorplan 1_floorplan.def --placed 2_place.def
+                          [--limits signoff/enfield_dls.limits.toml]
+
+Every check prints PASS or FAIL with its figure; the script exits 1 on any
+failure and on any input that is missing or cannot be read.
+"""
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+UTILIZATION = 54.0
+UTILIZATION_TOLERANCE = 1.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.005
+MIN_CHANNEL_UM = 14.0
+SLVT_CAP = 0.28
+CORE_CHAINS = 7
+RING_CHAIN = 7
+PAIRS = {"fakeram_256x128": "west", "fakeram_256x64": "east", "fakeram7_256x32": "east"}
+QUEUE = "fakeram7_64x28"
+SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
+STACK_PAD_UM = 2.0
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+LEFS = ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")]
+LEFS += [name + ".lef" for name in ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x28")]
+
+failures = []
+
+
+class InputError(Exception):
+    pass
+
+
+def report(name, passed, detail):
+    print("%-4s %-26s %s" % ("PASS" if passed else "FAIL", name, detail))
+    if not passed:
+        failures.append(name)
+
+
+def read_text(path):
+    if not os.path.isfile(path):
+        raise InputError("missing input %s" % path)
+    with open(path) as handle:
+        return handle.read()
+
+
+# ----------------------------------------------------------------------------
+# LEF and DEF
+# ----------------------------------------------------------------------------
+
+def read_lef(paths):
+    """Size and pin directions of every macro."""
+    masters = {}
+    for path in paths:
+        name = pin = None
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": None, "pins": {}}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
+    if not masters:
+        raise InputError("no MACRO in the LEF files")
+    return masters
+
+
+def sections(text):
+    found = {}
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+        if not match:
+            raise InputError("DEF has no %s section" % name)
+        found[name] = match.group(1)
+    return found
+
+
+def read_def(path):
+    text = read_text(path)
+    design = {"path": path}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise InputError("%s has no UNITS or DIEAREA" % path)
+    scale = float(units.group(1))
+    design["die"] = [int(value) / scale for value in die.groups()]
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M)
+    if not rows:
+        raise InputError("%s has no rows" % path)
+    design["rows"] = [(int(x) / scale, int(y) / scale, int(count) * int(step) / scale)
+                      for x, y, _, count, step in rows]
+    parts = sections(text)
+
+    components = {}
+    for entry in parts["COMPONENTS"].split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        components[match.group(1)] = {
+            "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for entry in parts["PINS"].split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+ NET (\S+)", entry)
+        if not match:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        pins[match.group(1)] = {
+            "net": match.group(2),
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "special": "+ SPECIAL" in entry,
+        }
+    design["pins"] = pins
+
+    nets = {}
+    for entry in parts["NETS"].split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+    design["nets"] = nets
+
+    supply = defaultdict(float)
+    for layer, coordinates in re.findall(r"(?:ROUTED|NEW) (M\d) \d+ [^(]*((?:\( [^)]* \) ?)+)", parts["SPECIALNETS"]):
+        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", coordinates)
+        if len(points) < 2:
+            continue
+        (x0, y0), (x1, y1) = points[0], points[1]
+        x1 = x0 if x1 == "*" else x1
+        y1 = y0 if y1 == "*" else y1
+        length = (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / scale
+        supply[layer] = max(supply[layer], length)
+    design["supply"] = supply
+    return design
+
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+def core_box(design):
+    rows = design["rows"]
+    return (min(x for x, _, _ in rows), min(y for _, y, _ in rows),
+            max(x + width for x, _, width in rows), max(y for _, y, _ in rows) + 0.27)
+
+
+def is_macro(master, masters):
+    return master in PAIRS or master == QUEUE
+
+
+def macro_box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def check_utilization(design, masters):
+    x0, y0, x1, y1 = core_box(design)
+    cells = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        if master not in masters:
+            raise InputError("no LEF for master %s" % master)
+        if master.startswith("TAPCELL"):
+            continue
+        width, height = masters[master]["size"]
+        cells += width * height
+    utilization = 100.0 * cells / ((x1 - x0) * (y1 - y0))
+    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+           "%.2f%% of the core at the floorplan (target %.0f +- %.0f)" % (utilization, UTILIZATION, UTILIZATION_TOLERANCE))
+
+
+def check_outline(design):
+    die = design["die"]
+    die_ratio = (die[2] - die[0]) / (die[3] - die[1])
+    x0, y0, x1, y1 = core_box(design)
+    core_ratio = (x1 - x0) / (y1 - y0)
+    report("outline_3_2", abs(die_ratio - ASPECT) <= ASPECT_TOLERANCE * ASPECT
+           and abs(core_ratio - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+           "die %.3f x %.3f (%.4f), core %.3f x %.3f (%.4f)" % (die[2] - die[0], die[3] - die[1], die_ratio,
+                                                                x1 - x0, y1 - y0, core_ratio))
+
+
+def pin_edge(component, box):
+    """x of the edge that holds the fakeram pins (west in N, east in FN)."""
+    return box[0] if component["orient"] == "N" else box[2] if component["orient"] == "FN" else None
+
+
+def check_macros(design, masters, halo):
+    components = design["components"]
+    macros = {name: item for name, item in components.items() if is_macro(item["master"], masters)}
+    if len(macros) != 7:
+        report("macro_count", False, "%d SRAMs, expected 7" % len(macros))
+        return macros
+    x0, y0, x1, y1 = core_box(design)
+    middle_x = (x0 + x1) / 2.0
+    for master, side in sorted(PAIRS.items()):
+        pair = sorted((name for name, item in macros.items() if item["master"] == master),
+                      key=lambda name: components[name]["x"])
+        if len(pair) != 2:
+            report("pair_" + master, False, "%d instances" % len(pair))
+            continue
+        west, east = (components[name] for name in pair)
+        west_box, east_box = macro_box(west, masters), macro_box(east, masters)
+        facing = west["orient"] == "FN" and east["orient"] == "N"
+        channel = pin_edge(east, east_box) - pin_edge(west, west_box) if facing else 0.0
+        on_side = (west_box[2] < middle_x) if side == "west" else (east_box[0] > middle_x)
+        report("orientation_" + master, facing and channel >= MIN_CHANNEL_UM and on_side,
+               "%s %s / %s %s, pin edges %.2f um apart, %s side" % (
+                   pair[0], west["orient"], pair[1], east["orient"], channel, side))
+    queue = [item for item in macros.values() if item["master"] == QUEUE]
+    if len(queue) == 1:
+        box = macro_box(queue[0], masters)
+        centre = ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+        south_middle = abs(centre[0] - middle_x) < (x1 - x0) / 6.0 and centre[1] < (y0 + y1) / 2.0
+        report("retransmission_queue", south_middle and queue[0]["orient"] == "N",
+               "centre (%.1f, %.1f), %s" % (centre[0], centre[1], queue[0]["orient"]))
+    else:
+        report("retransmission_queue", False, "%d instances of %s" % (len(queue), QUEUE))
+    return macros
+
+
+def check_keepouts(design, masters, macros, halo):
+    boxes = [macro_box(item, masters) for item in macros.values()]
+    inside = []
+    for name, item in design["components"].items():
+        if item["master"] not in masters or is_macro(item["master"], masters) or item["x"] is None:
+            continue
+        width, height = masters[item["master"]]["size"]
+        for box in boxes:
+            if (item["x"] < box[2] + halo - 1e-6 and item["x"] + width > box[0] - halo + 1e-6 and
+                    item["y"] < box[3] + halo - 1e-6 and item["y"] + height > box[1] - halo + 1e-6):
+                inside.append(name)
+                break
+    report("keepouts", not inside, "%d cells inside the %.2f um SRAM halos%s" % (
+        len(inside), halo, (": " + ", ".join(inside[:5])) if inside else ""))
+
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+def expected_edge(name):
+    if name.startswith("ingest_") or name in ("core_clk", "ring_clk", "core_rst_n", "ring_rst_n"):
+        return "north"
+    if name.startswith(("grant_", "scan_")) or name == "test_mode":
+        return "south"
+    if name in ("strobe_in",) or name.startswith("ring_in_"):
+        return "west"
+    if name in ("strobe_out",) or name.startswith("ring_out_"):
+        return "east"
+    return None
+
+
+def edge_of(pin, die):
+    sides = {"west": abs(pin["x"] - die[0]), "east": abs(pin["x"] - die[2]),
+             "south": abs(pin["y"] - die[1]), "north": abs(pin["y"] - die[3])}
+    side = min(sides, key=sides.get)
+    return side if sides[side] <= 0.5 else None
+
+
+def check_pins(design, masters, macros):
+    die = design["die"]
+    wrong = []
+    signals = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    for name, pin in sorted(signals.items()):
+        if pin["x"] is None:
+            wrong.append("%s unplaced" % name)
+            continue
+        want, found = expected_edge(name), edge_of(pin, die)
+        if want is None or want != found:
+            wrong.append("%s on %s" % (name, found))
+    report("pin_sides", not wrong and len(signals) > 0,
+           "%d signal pins%s" % (len(signals), (": " + ", ".join(wrong[:6])) if wrong else ""))
+
+    pairs = [("strobe_in", "strobe_out"), ("ring_in_valid", "ring_out_valid")]
+    pairs += [("ring_in_data[%d]" % bit, "ring_out_data[%d]" % bit) for bit in range(8)]
+    offsets = []
+    for west, east in pairs:
+        if west not in signals or east not in signals or signals[west]["y"] is None:
+            offsets.append("%s/%s missing" % (west, east))
+        elif abs(signals[west]["y"] - signals[east]["y"]) > 1e-6:
+            offsets.append("%s %.3f / %s %.3f" % (west, signals[west]["y"], east, signals[east]["y"]))
+    report("west_east_offsets", not offsets, "%d pairs%s" % (len(pairs), (": " + ", ".join(offsets)) if offsets else ""))
+
+    boxes = [macro_box(item, masters) for item in macros.values() if item["master"] in PAIRS]
+    blocked = [west for west, _ in pairs if west in signals and signals[west]["y"] is not None
+               and any(box[1] <= signals[west]["y"] <= box[3] for box in boxes)]
+    report("side_band_clear", not blocked, "ring and strobe pins %s the SRAM band" % (
+        "overlap" if blocked else "clear of"))
+
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+def check_scan(design, masters):
+    components = design["components"]
+    drivers, loads = {}, defaultdict(list)
+    pin_nets = {}
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            if inst == "PIN":
+                continue
+            pin_nets[(inst, pin)] = net
+            master = components.get(inst, {}).get("master")
+            direction = masters.get(master, {}).get("pins", {}).get(pin)
+            if direction == "OUTPUT":
+                drivers[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+    port_of_net = {pin["net"]: name for name, pin in design["pins"].items()}
+
+    def clock_port(inst):
+        net = pin_nets.get((inst, "CLK"))
+        for _ in range(32):
+            if net is None:
+                return None
+            if net in port_of_net:
+                return port_of_net[net]
+            driver = drivers.get(net)
+            if not driver:
+                return None
+            master = components[driver[0]]["master"]
+            if master.startswith("ICG"):
+                net = pin_nets.get((driver[0], "CLK"))
+            elif re.match(r"(BUF|INV|HB)", master):
+                net = pin_nets.get((driver[0], "A"))
+            else:
+                return None
+        return None
+
+    def source_flops(inst):
+        """Flops in the fan-in of the D pin, up to six cells back."""
+        found, frontier, seen = [], [pin_nets.get((inst, "D"))], set()
+        for _ in range(6):
+            following = []
+            for net in frontier:
+                if net is None or net in seen or net not in drivers:
+                    continue
+                seen.add(net)
+                driver = drivers[net][0]
+                master = components[driver]["master"]
+                if re.match(r"(SDF|DFF|ASYNC)", master):
+                    found.append(driver)
+                elif not master.startswith("fakeram"):
+                    following += [pin_nets.get((driver, pin)) for pin, direction in masters[master]["pins"].items()
+                                  if direction == "INPUT"]
+            frontier = following
+        return found
+
+    def is_first_stage(inst):
+        own = clock_port(inst)
+        return any(clock_port(source) not in (None, own) for source in source_flops(inst))
+
+    scan_flops = {name for name, item in components.items() if item["master"].startswith("SDF")}
+    port_names = defaultdict(list)
+    for name, pin in design["pins"].items():
+        port_names[pin["net"]].append(name)
+
+    def reach(net):
+        """SI pins and ports that a net reaches through buffers and inverters."""
+        found_pins, found_ports, queue, visited = [], [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            found_ports += [name for name in port_names.get(current, []) if name.startswith("scan_out")]
+            for inst, pin in loads.get(current, []):
+                master = components[inst]["master"]
+                if pin == "SI" and inst in scan_flops:
+                    found_pins.append(inst)
+                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                    queue.append(pin_nets.get((inst, "Y")))
+        return found_pins, found_ports
+
+    chains, problems = {}, []
+    seen = set()
+    for index in range(8):
+        start = design["pins"].get("scan_in[%d]" % index)
+        if not start:
+            problems.append("no port scan_in[%d]" % index)
+            continue
+        net, chain, end_port = start["net"], [], None
+        for _ in range(len(scan_flops) + 1):
+            following, ports = reach(net)
+            if ports:
+                end_port = ports[0]
+            if len(following) != 1:
+                if len(following) > 1:
+                    problems.append("chain %d forks after %s" % (index, chain[-1] if chain else "scan_in"))
+                break
+            if following[0] in chain:
+                problems.append("chain %d loops" % index)
+                break
+            chain.append(following[0])
+            net = pin_nets.get((following[0], "QN"))
+        chains[index] = chain
+        seen.update(chain)
+        if end_port != "scan_out[%d]" % index:
+            problems.append("chain %d ends at %s" % (index, end_port))
+
+    clocks = {index: {clock_port(inst) for inst in chain} for index, chain in chains.items()}
+    core = [index for index, found in clocks.items() if found == {"core_clk"}]
+    ring = [index for index, found in clocks.items() if found == {"ring_clk"}]
+    lengths = {index: len(chain) for index, chain in chains.items()}
+    core_lengths = [lengths[index] for index in core]
+    report("scan_chain_count", len(chains) == 8 and len(core) == CORE_CHAINS and ring == [RING_CHAIN] and not problems,
+           "%d chains, core_clk %s, ring_clk %s%s" % (len(chains), core, ring,
+                                                     ("; " + "; ".join(problems[:4])) if problems else ""))
+    balanced = core_lengths and max(core_lengths) - min(core_lengths) <= max(2, 0.02 * max(core_lengths))
+    report("scan_chain_lengths", bool(balanced) and seen == scan_flops and all(lengths.values()),
+           "lengths %s, %d of %d scan flops stitched" % ([lengths[i] for i in sorted(lengths)], len(seen), len(scan_flops)))
+
+    bad_ends = ["chain %d ends on %s" % (index, chain[-1]) for index, chain in chains.items()
+                if chain and is_first_stage(chain[-1])]
+    report("scan_chain_ends", not bad_ends, "; ".join(bad_ends) if bad_ends else "no chain ends on a first synchronizer stage")
+    return is_first_stage
+
+    total = sum(1 for item in components.values() if re.search(r"_ASAP7_75t_(SL|L|R)$", item["master"]))
+    slvt = sum(1 for item in components.values() if item["master"].endswith("_ASAP7_75t_SL"))
+    report("slvt_share", total > 0 and slvt <= SLVT_CAP * total,
+           "%d of %d cells SLVT (%.1f%%, cap %.0f%%)" % (slvt, total, 100.0 * slvt / max(total, 1), 100 * SLVT_CAP))
+
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+def flow_setting(path, pattern):
+    match = re.search(pattern, read_text(path), re.M)
+    if not match:
+        raise InputError("%s has no line matching %s" % (path, pattern))
+    return match.groups()
+
+
+def layer_number(name):
+    return int(name[1:])
+
+
+def check_layers(design, limits):
+    routing = limits.get("routing")
+    if not routing or "top_layer" not in routing or "top_supply_layer" not in routing:
+        raise InputError("the limits file has no [routing] top_layer and top_supply_layer")
+    top, top_supply = routing["top_layer"], routing["top_supply_layer"]
+    problems = []
+    for script in ("flow/floorplan.tcl", "flow/place.tcl"):
+        signal_low, signal_high, clock_low, clock_high = flow_setting(
+            script, r"^set_routing_layers -signal (M\d)-(M\d) -clock (M\d)-(M\d)")
+        if layer_number(signal_high) > layer_number(top) or layer_number(clock_high) > layer_number(top):
+            problems.append("%s routes up to %s/%s" % (script, signal_high, clock_high))
+    stripes = set(re.findall(r"^add_pdn_stripe .*-layer (M\d)", read_text("flow/pdn.tcl"), re.M))
+    pins = flow_setting("flow/pdn.tcl", r"^define_pdn_grid -name core .*-pins (M\d)")[0]
+    if not stripes <= SUPPLY_LAYERS or pins != top_supply:
+        problems.append("grid stripes on %s with pins on %s" % (sorted(stripes), pins))
+    for layer, length in sorted(design["supply"].items()):
+        if layer not in SUPPLY_LAYERS and length > STACK_PAD_UM:
+            problems.append("supply wire of %.1f um on %s" % (length, layer))
+        if layer_number(layer) > layer_number(top_supply):
+            problems.append("supply wire on %s" % layer)
+    for name, pin in design["pins"].items():
+        limit = top_supply if pin["special"] else top
+        if pin["layer"] and layer_number(pin["layer"]) > layer_number(limit):
+            problems.append("pin %s on %s" % (name, pin["layer"]))
+    report("routing_layers", not problems, "signal M1-%s, supply M8-%s%s" % (
+        top, top_supply, (": " + "; ".join(problems[:4])) if problems else ""))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--limits", default="signoff/enfield_dls.limits.toml")
+    arguments = parser.parse_args()
+    try:
+        limits = tomllib.loads(read_text(arguments.limits))
+        masters = read_lef([os.path.join(PLATFORM, name) for name in LEFS])
+        halo = float(flow_setting("flow/floorplan.tcl", r"^set halo\s+([\d.]+)")[0])
+        floorplan = read_def(arguments.floorplan)
+        placed = read_def(arguments.placed)
+
+        print("floorplan %s, placed %s" % (arguments.floorplan, arguments.placed))
+        check_utilization(floorplan, masters)
+        check_outline(placed)
+        macros = check_macros(placed, masters, halo)
+        check_keepouts(placed, masters, macros, halo)
+        check_pins(placed, masters, macros)
+        check_scan(placed, masters)
+        check_layers(placed, limits)
+    except (InputError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+        print("FAIL input                      %s" % error)
+        return 1
+    if failures:
+        print("check_floorplan: %d failed: %s" % (len(failures), ", ".join(failures)))
+        return 1
+    print("check_floorplan: all passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
