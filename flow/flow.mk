@@ -8,8 +8,8 @@
 THREADS        ?= 8
 FLOW_DIR       ?= build/flow
 RTL_LIST       ?= rtl/files.f
-LANES          ?= 6
-TOP_PARAMETERS ?= LANES=$(LANES)
+LANES          ?=
+TOP_PARAMETERS ?= $(if $(LANES),LANES=$(LANES))
 SLVT_REPAIR    ?= 0
 FUNC_SDC        = constraints/enfield_dls_func.sdc
 SDC_FILES       = $(wildcard constraints/*.sdc)

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module enfield_dls #(
-  parameter int LANES = 6
+  parameter int LANES = 9
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,
