@@ -70,7 +70,16 @@ module dls_grant (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      {grant_tlast, grant_tdata} <= fifo[read_ptr[2:0]];
+      grant_tdata <= fifo[read_ptr[2:0]][63:0];
+    end
+  end
+
+  // tlast is a control output, so it is reset and low between beats
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_tlast <= 1'b0;
+    end else if (load) begin
+      grant_tlast <= !empty && fifo[read_ptr[2:0]][64];
     end
   end
 
