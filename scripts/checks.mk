@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Scan shift, reset and equivalence checks of the block
+# ----------------------------------------------------------------------------
+# Included from the Makefile after flow/flow.mk.
+
+CHECK_DIR      ?= build/checks
+CHECK_DB       ?= $(PLACED)
+CHECK_THREADS  ?= 4
+CHECK_NETLIST   = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB))).v
+SCAN_DIR        = $(CHECK_DIR)/scan
+RESET_DIR       = $(CHECK_DIR)/reset
+RESET_ORDERS    = together core_first ring_first
+RESET_SEEDS    ?= 1 2 3
+CELL_MODEL_DIR  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SRAM_MODELS     = $(wildcard tb/models/*.sv)
+SIM_LIMIT       = 600
+
+include tools/checks.mk
+
+.PHONY: checks scan-check reset-check
+
+checks: scan-check reset-check eqcheck
+
+# ----------------------------------------------------------------------------
+# Netlist of the layout
+# ----------------------------------------------------------------------------
+
+$(CHECK_NETLIST): $(CHECK_DB) scripts/scan_shift.tcl
+	@test -f $(CHECK_DB) || { echo "checks: no layout $(CHECK_DB)"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	rm -f $@
+	$(NETLIST_RUN) > $(CHECK_DIR)/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/netlist.log; exit 1; }
+	@test -s $@ || { echo "checks: no netlist written to $@"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan shift at 100 MHz
+# ----------------------------------------------------------------------------
+
+scan-check: $(CHECK_NETLIST)
+	rm -rf $(SCAN_DIR)
+	python3 scripts/scan_shift.py prepare --netlist $(CHECK_NETLIST) \
+	    --chain-report $(FLOW_DIR)/reports/scan_chains.rpt --work $(SCAN_DIR)
+	timeout $(SIM_LIMIT) $(SCAN_SIM_RUN) > $(SCAN_DIR)/sim.log 2>&1 || { tail -20 $(SCAN_DIR)/sim.log; exit 1; }
+	python3 scripts/scan_shift.py check --work $(SCAN_DIR)
+
+# ----------------------------------------------------------------------------
+# Resets from X and from random states
+# ----------------------------------------------------------------------------
+
+# Every run goes ahead whatever the others gave. A run passes on exit 0
+# with its PASS line.
+RESET_RUNS = $(foreach order,$(RESET_ORDERS),$(order):) \
+             $(foreach seed,$(RESET_SEEDS),$(foreach order,$(RESET_ORDERS),$(order):$(seed)))
+
+define reset_run
+log=$(RESET_DIR)/$(1)$(if $(2),_seed$(2),_x).log; \
+if timeout $(SIM_LIMIT) $(call RESET_SIM_RUN,$(1),$(2)) > $$log 2>&1 && grep -q "^reset_x_check: PASS" $$log; then \
+    echo "PASS $(1) $(if $(2),from random state $(2),from X)"; \
+else \
+    echo "FAIL $(1) $(if $(2),from random state $(2),from X), see $$log"; \
+    grep -E "^reset_x_check: +[0-9]+ x " $$log || tail -5 $$log; \
+    failed=$$((failed + 1)); \
+fi;
+endef
+
+reset-check:
+	rm -rf $(RESET_DIR)
+	mkdir -p $(RESET_DIR)
+	@failed=0; \
+	$(foreach run,$(RESET_RUNS),$(call reset_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))))) \
+	test $$failed -eq 0 || { echo "reset-check: $$failed of $(words $(RESET_RUNS)) runs failed"; exit 1; }; \
+	echo "reset-check: $(words $(RESET_RUNS)) runs passed"
