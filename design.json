@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets_crossing",
-      "+test=ring"
+      "+test=ring",
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",
