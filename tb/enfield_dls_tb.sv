@@ -208,12 +208,15 @@ module enfield_dls_tb;
   logic         strobe_at_edge;
   bit           strobe_seen_edge = 1'b0;
 
+  // The reset checks run in the same block as the samples, so that no
+  // simulator can order them before the samples are taken.
   always @(negedge core_clk) begin
     s_ingest_tready = ingest_tready;
     s_grant_tvalid  = grant_tvalid;
     s_grant_tlast   = grant_tlast;
     s_grant_tdata   = grant_tdata;
     s_strobe_out    = strobe_out;
+    check_reset_gating();
   end
 
   // Handshake outputs change only after a core_clk edge
@@ -383,7 +386,7 @@ module enfield_dls_tb;
   // Reset gating of the handshakes
   bit core_known = 1'b0;
 
-  always @(negedge core_clk) begin
+  task automatic check_reset_gating();
     if (core_checks) begin
       if (!core_rst_n && core_fall_edges >= 2)
         core_known = 1'b1;
@@ -409,7 +412,7 @@ module enfield_dls_tb;
       if (grant_quiet && s_grant_tvalid !== 1'b0)
         fail("grant_tvalid high after a reset before any strobe");
     end
-  end
+  endtask
 
   // ==========================================================================
   // Ring monitor
