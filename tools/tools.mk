@@ -11,5 +11,6 @@ PNR_TOOL   ?= laypnr
 # synthesis: script, file list, SDC, output folder, threads, top parameters
 SYNTH_RUN   = $(SYNTH_TOOL) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) $(TOP_PARAMETERS)
 
-# layout: one stage script, from the repository root
-PNR_RUN     = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) SLVT_REPAIR=$(SLVT_REPAIR) $(PNR_TOOL) -exit
+# layout: one stage script, from the repository root, with the tool's hooks
+PNR_RUN     = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) SLVT_REPAIR=$(SLVT_REPAIR) PNR_HOOKS=tools/laypnr_hooks.tcl \
+              $(PNR_TOOL) -exit

@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# laypnr_hooks.tcl
+# laypnr's own options and commands for the layout scripts
+# ----------------------------------------------------------------------------
+# PNR_RUN names this file in PNR_HOOKS, and flow/setup.tcl sources it. A
+# change of layout tool replaces these with the new tool's equivalents.
+
+# Clock tree: skew bound with the routing reserve, slew bound at register
+# clock pins, buffers only. Without the skew bound laypnr spends skew on
+# data paths.
+set cts_tool_options {-max_skew 30 -max_sink_slew 75 -no_inverters}
+
+# The router's checker over a routed database, with no routing; returns
+# the number of violations in the report.
+proc check_routed_drc {report_file} {
+    detailed_route -check_only -output_drc $report_file
+    set handle [open $report_file]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Worst setup (max) or hold (min) slack, at one corner or over all.
+proc stage_worst_slack {side {corner ""}} {
+    set words [list -$side]
+    if {$corner ne ""} { lappend words -corner $corner }
+    return [worst_slack {*}$words]
+}
