@@ -36,5 +36,10 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The macro's timing views are written without input drivers, since a
+# driver here would be counted into every arc of the view and the parent's
+# own cells drive the ports.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10.0 [all_outputs]

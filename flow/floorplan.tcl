@@ -87,12 +87,16 @@ place_macro -macro_name $cqi_east -orientation R0 \
 
 # Throughput pair over the buffer-status pair, east side. The eastern column
 # lies on the core edge and the western column faces it across the channel.
+# A gap of 2.16 um parts the two pairs, because the lowest read pin of a
+# throughput macro lies 0.048 um above its edge, and a wire into it would
+# crowd the buffer-status macro's obstruction if the two touched.
 set east_column [expr {$core_x1 - $thr_width}]
 set west_edge   [expr {$east_column - $channel}]
+set thr_y       [expr {$band_y + $bsr_height + 2.16}]
 place_macro -macro_name $thr_west -orientation MY \
-    -location [list [expr {$west_edge - $thr_width}] [expr {$band_y + $bsr_height}]]
+    -location [list [expr {$west_edge - $thr_width}] $thr_y]
 place_macro -macro_name $thr_east -orientation R0 \
-    -location [list $east_column [expr {$band_y + $bsr_height}]]
+    -location [list $east_column $thr_y]
 place_macro -macro_name $bsr_west -orientation MY \
     -location [list [expr {$west_edge - $bsr_width}] $band_y]
 

@@ -55,8 +55,8 @@ $(FLOORPLAN): $(NETLIST) $(OUTLINE) $(SDC_FILES) flow/setup.tcl flow/floorplan.t
 # Placement
 # ----------------------------------------------------------------------------
 
-$(PLACED): $(FLOORPLAN) $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl \
-           tools/tools.mk
+$(PLACED): $(FLOORPLAN) $(SDC_FILES) flow/setup.tcl flow/constraints.tcl flow/place.tcl flow/scan_stitch.tcl \
+           flow/timing.tcl tools/tools.mk
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/3_place.log; exit 1; }
 

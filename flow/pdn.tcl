@@ -23,13 +23,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 runs parallel to the rails, and a strap over a rail would cut that
 # rail off from M9 along its whole length. Each M8 strap is therefore a
 # narrow bar midway between two rails, clear of the via stacks on both.
+# pdngen places a horizontal strap by its centre, so the offset is 8.5
+# rows.
+#
+# Each stack has two cuts on every via layer that takes them, at a pitch of
+# 0.114 um. That keeps V6 and V7 cuts 82 nm apart, where pdngen's default
+# arrays break the deck's 45 nm, and V8 cuts 74 nm apart. With single cuts
+# at a 6 um strap pitch, most of the static drop lay in the stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M8 -width 0.080 -spacing 5.590 -pitch 11.880 -offset 2.255
-add_pdn_stripe -grid core -layer M9 -width 0.400 -spacing 2.600 -pitch  6.000 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 0.080 -spacing 5.590 -pitch 11.880 -offset 2.295
+add_pdn_stripe -grid core -layer M9 -width 0.400 -spacing 1.600 -pitch  4.000 -offset 1.000
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -37,10 +44,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 
 # The fakeram supply pins are M4 bars across the macro. Each M9 strap over a
-# macro drops a via stack onto every bar of its net.
+# macro drops a via stack onto every bar of its net, with the cuts of the
+# cell grid.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 1
+add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
 
 pdngen
 

@@ -7,7 +7,7 @@
 
 set start_stage 1_floorplan
 source flow/setup.tcl
-read_sdc constraints/enfield_dls_func.sdc
+source flow/constraints.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $flow_dir/reports
 
@@ -22,14 +22,14 @@ source flow/scan_stitch.tcl
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
 
-# Every port gets a buffer beside its pin. scan_en and test_mode are under
-# case analysis, which buffer_ports passes over, so they get one by hand.
+# Every port gets a buffer beside its pin. test_mode is under case
+# analysis, which buffer_ports passes over, so it gets one by hand. scan_en
+# is free in the layout's constraints and gets a timed buffer tree from
+# repair_design.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
-foreach port {scan_en test_mode} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
-        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-}
+set net [[[ord::get_db_block] findBTerm test_mode] getNet]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+    -buffer_name test_mode_port_buffer -net_name test_mode_buffered
 
 # Timing-driven placement again, now that the chains and port buffers are in.
 global_placement -density 0.55 -skip_io -incremental -timing_driven

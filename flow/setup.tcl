@@ -13,6 +13,12 @@ set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
 
 set_thread_count $threads
 
+# Options and commands that only the layout tool in use offers come from
+# the tool layer, which names its hook file in PNR_HOOKS.
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------
@@ -30,20 +36,33 @@ if {[info exists start_stage]} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views
 # ----------------------------------------------------------------------------
+
+# A stage times the slow corner alone unless it names its corners (slow,
+# typical, fast) before sourcing this file. The SRAMs have one typical view,
+# which every corner reads.
+if {![info exists corners]} { set corners slow }
+set corner_pvt {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
 
 # SLVT is read so that a repaired netlist can be timed; the stages bar it
 # from use unless SLVT_REPAIR is 1.
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+foreach corner $corners {
+    set pvt [dict get $corner_pvt $corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $pvt]
+        }
     }
-}
-foreach master $sram_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
+    foreach master $sram_masters {
+        read_liberty {*}$corner_option $platform/lib/NLDM/$master.lib
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # timing.tcl
-# Setup and hold reports at the slow corner
+# Setup, hold and clock reports of a stage
 # ----------------------------------------------------------------------------
 # Sourced by a stage script once parasitics are estimated. The stage sets
 # report_stage (place, cts, ...); reports go to the build folder.
@@ -16,6 +16,22 @@ check_setup -verbose              > $report_dir/${report_stage}_check_setup.rpt
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/${report_stage}_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/${report_stage}_hold_paths.rpt
+
+# Hold and clocks at each corner, once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set handle [open $report_dir/${report_stage}_clocks.rpt w]
+    foreach corner $corners {
+        set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set corner_name   [expr {[llength $corners] > 1 ? $corner : ""}]
+        puts $handle [format "corner %s: worst setup slack %.1f, worst hold slack %.1f" $corner \
+            [stage_worst_slack max $corner_name] [stage_worst_slack min $corner_name]]
+        with_output_to_variable text { report_clock_latency -digits 1 {*}$corner_option }
+        puts $handle $text
+    }
+    close $handle
+}
 
 # One line for each of the 20 worst setup paths between distinct register
 # buses (bit indexes and cell suffixes dropped): slack, logic depth (cells

@@ -71,3 +71,21 @@ reset-check:
 	$(foreach run,$(RESET_RUNS),$(call reset_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))))) \
 	test $$failed -eq 0 || { echo "reset-check: $$failed of $(words $(RESET_RUNS)) runs failed"; exit 1; }; \
 	echo "reset-check: $(words $(RESET_RUNS)) runs passed"
+
+# ----------------------------------------------------------------------------
+# Placed design: constraints, macros and supplies
+# ----------------------------------------------------------------------------
+
+.PHONY: check-placed ci
+
+check-placed: $(PLACED) scripts/check_placed.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	$(PNR_RUN) scripts/check_placed.tcl > $(FLOW_DIR)/logs/check_placed.log 2>&1 || { grep -E "^FAIL|check_placed" $(FLOW_DIR)/logs/check_placed.log; exit 1; }
+	@grep -E "^check_placed" $(FLOW_DIR)/logs/check_placed.log
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh
+# Landing checks, each step counted
+# ----------------------------------------------------------------------------
+# Run from the repository root by 'make ci'. Every step runs; the script
+# fails if any step fails.
+
+set -u
+threads=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -40 "$log_dir/$name.log"
+    fi
+    grep -E "^(PASS|FAIL|SIGNOFF|figures:)" "$log_dir/$name.log" | tail -12 || true
+}
+
+# Model and cases
+step model python3 -m pytest -q model
+
+# Function: lock, design, bench, coverage, mutants
+step function signoff run signoff/enfield_dls.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci
+
+# Flow through global placement, with its own checks
+step place make place THREADS="$threads"
+step placed make check-placed THREADS="$threads"
+step floorplan make check-floorplan THREADS="$threads"
+step early signoff run signoff/enfield_dls.toml --early build/flow/2_place.def --out build/signoff-early
+
+# Equivalence, scan shift and four-state reset
+step eqcheck make eqcheck THREADS="$threads"
+step scan make scan-check THREADS="$threads"
+step reset make reset-check THREADS="$threads"
+
+# Verdict
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
