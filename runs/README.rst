@@ -11,7 +11,8 @@ Runs
 Each run that decided something has a record beside this file. The table
 gives the stage reached and the main figures at that stage: setup WNS and
 TNS and hold WNS at SS in ps, global-route overflow, router DRC markers and
-standard-cell area in um2.
+standard-cell area in um2. From R02 on, hold is the worst of the SS and FF
+corners, and a routed run gives the sign-off figures where it has them.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -46,3 +47,43 @@ standard-cell area in um2.
      - not routed
      - 6,854
      - r01_trial_synthesis
+   * - R02, first layout
+     - 9f0b6a0
+     - sign-off, timing and layout
+     - +54.3
+     - 0
+     - +5.2
+     - 0 (3 edges in reserve)
+     - 0
+     - 7,197
+     - r02_first_layout
+   * - R03, 2-cut stacks at 4 um
+     - 9bd5365
+     - final database
+     - +34.3
+     - 0
+     - +11.2
+     - 0 (4 edges in reserve)
+     - 0
+     - 7,190
+     - r03_power_grid
+   * - R04, first whole run
+     - 9bd5365
+     - sign-off, whole
+     - +54.5
+     - 0
+     - +11.0
+     - 0 (4 edges in reserve)
+     - 0
+     - 7,189
+     - r04_whole_signoff
+   * - R04, second whole run
+     - 9bd5365
+     - sign-off, whole
+     - +67.6
+     - 0
+     - +10.0
+     - 0 (4 edges in reserve)
+     - 0
+     - 7,194
+     - r04_whole_signoff
