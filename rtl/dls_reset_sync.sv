@@ -28,9 +28,23 @@ module dls_reset_sync (
   end
 
   // The reset port drives the reset directly in test mode, so that scan
-  // capture controls it.
+  // capture controls it. The select is a kit AND-OR cell: synthesis built a
+  // plain mux with a consensus term that kept the pin in the functional
+  // reset, where case analysis on test_mode could not cut it.
+  logic run_mode;
+  logic pin_reset;
+
   always_comb begin
-    reset = test_mode ? !rst_n_async : plain_stage[1];
+    run_mode  = !test_mode;
+    pin_reset = !rst_n_async;
   end
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (plain_stage[1]),
+    .A2 (run_mode),
+    .B1 (pin_reset),
+    .B2 (test_mode),
+    .Y  (reset)
+  );
 
 endmodule

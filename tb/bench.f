@@ -4,6 +4,7 @@
 // ----------------------------------------------------------------------------
 -f rtl/files.f
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeram7_256x32.sv
