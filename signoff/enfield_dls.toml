@@ -61,3 +61,43 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 workload = "case=workload"
 mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Ring access handshake, four-phase
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_ack", "u_ring_node.ring_req"]
+reason = "request and acknowledge of the four-phase ring access, each taken into the other clock by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.ring_addr", "u_ring_node.ring_wdata", "u_ring_node.ring_write"]
+to     = ["u_regs.access_addr", "u_regs.access_wdata", "u_regs.access_write"]
+reason = "held stable while the request is high; the core side loads them only after its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+to     = ["u_ring_node.hold_data"]
+reason = "held while the acknowledge is high; the ring side loads it only after its synchronized acknowledge has risen"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins drive the resets directly through the test-mode select, and the tester holds them inactive while shifting"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each asserting its domain's reset synchronizer directly and released on that domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_rst.plain_stage[1]"]
+reason = "the core domain's reset, taken into the ring node by a two-flop synchronizer so that a pending access is aborted"
