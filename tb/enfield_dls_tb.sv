@@ -238,8 +238,9 @@ module enfield_dls_tb;
 
   int  core_releases      = 0;
 
+  // Outputs are judged only once the first reset has acted, two edges after
+  // its fall, since the design may start in any state.
   always @(negedge core_rst_n) begin
-    core_checks     = 1'b1;
     core_episode    = 1'b1;
     core_fall_edges = 0;
     tlast_hold      = 1'b0;
@@ -361,6 +362,8 @@ module enfield_dls_tb;
     // Reset counters
     if (core_episode && !core_rst_n)
       core_fall_edges++;
+    if (core_episode && !core_rst_n && core_fall_edges >= 2)
+      core_checks = 1'b1;
     if (core_rst_n && core_release_edges < (1 << 20))
       core_release_edges++;
     if (core_episode && core_rst_n && core_release_edges > 8)
