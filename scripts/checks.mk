@@ -89,3 +89,30 @@ check-placed: $(PLACED) scripts/check_placed.tcl
 
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Liberty views against the routed macro
+# ----------------------------------------------------------------------------
+
+.PHONY: views-check
+
+VIEWS_CHECK_DIR   ?= build/views_check
+VIEWS_CHECK_VIEWS ?= $(FLOW_DIR)/views
+VIEWS_CHECK_PVTS   = ss tt ff
+VIEWS_CHECK_LIMIT  = 600
+
+# Every session runs whatever the others gave, and the comparison fails on
+# any report that is missing or cut short.
+define views_check_run
+log=$(VIEWS_CHECK_DIR)/$(1)_$(2).log; \
+timeout $(VIEWS_CHECK_LIMIT) $(call VIEWS_CHECK_RUN,$(VIEW_CORNER_$(1)),$(2),$(VIEWS_CHECK_VIEWS)/enfield_dls_$(1).lib,$(VIEWS_CHECK_DIR)/$(1)_$(2).txt) \
+    > $$log 2>&1 || { echo "views-check: $(2) session at $(1) failed, see $$log"; tail -3 $$log; failed=1; };
+endef
+
+views-check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	rm -f $(foreach pvt,$(VIEWS_CHECK_PVTS),$(VIEWS_CHECK_DIR)/$(pvt)_*) $(VIEWS_CHECK_DIR)/views_check.rpt
+	@failed=0; \
+	$(foreach pvt,$(VIEWS_CHECK_PVTS),$(foreach side,flat view,$(call views_check_run,$(pvt),$(side)))) \
+	python3 scripts/check_views.py --work $(VIEWS_CHECK_DIR) --corners $(VIEWS_CHECK_PVTS) || failed=1; \
+	exit $$failed

@@ -23,7 +23,7 @@ SCAN_SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS) --seed 1 -f
 
 # RTL in four states. $(1) is the reset order; $(2) is a seed for a random
 # two-state start of the design, or empty for a start from X.
-RESET_SIM_RUN = $(SIM_TOOL) sim -f $(RTL_LIST) -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+RESET_SIM_RUN = $(SIM_TOOL) sim -f $(RTL_LIST) -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
                 $(SRAM_MODELS) scripts/reset_x_check.sv --top reset_x_check --seed 1 +order=$(1) \
                 $(if $(2),--two-state=random:$(2) --two-state-module enfield_dls)
 
@@ -64,3 +64,12 @@ eqcheck: $(CHECK_NETLIST) $(NETLIST)
 	cd "$$(realpath $(EQ_DIR))" && { $(EQ_TOOL) --config job.yaml > out/run.log 2>&1; status=$$?; \
 	    grep -E "Verdict|ERROR" out/run.log | tail -5; \
 	    test $$status -eq 0 || { echo "eqcheck: exit $$status, see $(EQ_DIR)/out/run.log"; exit 1; }; }
+
+# ----------------------------------------------------------------------------
+# Liberty views
+# ----------------------------------------------------------------------------
+
+# One corner a session. $(1) is the corner (slow, typical, fast), $(2) flat
+# or view, $(3) the Liberty view and $(4) the report.
+VIEWS_CHECK_RUN = env VIEW_CORNER=$(1) CHECK_SIDE=$(2) VIEW_LIB=$(3) CHECK_REPORT=$(4) FLOW_DIR=$(FLOW_DIR) \
+                  THREADS=$(CHECK_THREADS) PNR_HOOKS=tools/laypnr_hooks.tcl $(PNR_TOOL) -exit scripts/check_views.tcl
