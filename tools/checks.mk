@@ -50,12 +50,12 @@ EQ_JOB_RUN = python3 tools/eqcheck_job.py --netlist $(CHECK_NETLIST) --work $(EQ
              --hints $(FLOW_DIR)/synth/stages --threads $(CHECK_THREADS) --budget $(EQ_BUDGET) \
              $(addprefix --lib ,$(EQ_LIBS))
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # eqcheck refuses a path through a symbolic link, and build/ is one, so it
 # runs in the real folder. Only exit 0 passes: 2 is no answer and can hide
 # a real difference.
-eqcheck: $(CHECK_NETLIST) $(NETLIST)
+equivalence: $(CHECK_NETLIST) $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
 	@echo "eqcheck: reference of $(RTL_LIST) in $(EQ_DIR)/in/ref.v"

@@ -12,5 +12,6 @@ PNR_TOOL   ?= laypnr
 SYNTH_RUN   = $(SYNTH_TOOL) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) $(TOP_PARAMETERS)
 
 # layout: one stage script, from the repository root, with the tool's hooks
-PNR_RUN     = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) SLVT_REPAIR=$(SLVT_REPAIR) PNR_HOOKS=tools/laypnr_hooks.tcl \
+PNR_HOOK_FILE = tools/laypnr_hooks.tcl
+PNR_RUN     = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) SLVT_REPAIR=$(SLVT_REPAIR) PNR_HOOKS=$(PNR_HOOK_FILE) \
               $(PNR_TOOL) -exit
