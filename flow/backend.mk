@@ -16,7 +16,7 @@ LAYOUT_PNG   = $(REPORT_DIR)/layout.png
 SIGNOFF      = signoff/enfield_dls.toml
 SIGNOFF_ARGS ?=
 
-STAGE_SCRIPTS = flow/setup.tcl flow/constraints.tcl flow/timing.tcl tools/tools.mk tools/laypnr_hooks.tcl $(SDC_FILES)
+STAGE_SCRIPTS = flow/setup.tcl flow/constraints.tcl flow/timing.tcl tools/tools.mk $(PNR_HOOK_FILE) $(SDC_FILES)
 
 .PHONY: cts groute route final gds layout-picture views eco signoff clean-backend
 

@@ -20,7 +20,7 @@ include tools/checks.mk
 
 .PHONY: checks scan-check reset-check
 
-checks: scan-check reset-check eqcheck
+checks: scan-check reset-check equivalence
 
 # ----------------------------------------------------------------------------
 # Netlist of the layout

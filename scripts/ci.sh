@@ -45,7 +45,7 @@ step floorplan make check-floorplan THREADS="$threads"
 step early signoff run signoff/enfield_dls.toml --early build/flow/2_place.def --out build/signoff-early
 
 # Equivalence, scan shift and four-state reset
-step eqcheck make eqcheck THREADS="$threads"
+step equivalence make equivalence THREADS="$threads"
 step scan make scan-check THREADS="$threads"
 step reset make reset-check THREADS="$threads"
 
