@@ -87,3 +87,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,194
      - r04_whole_signoff
+   * - R05, frozen RTL
+     - b0480f0
+     - sign-off, whole
+     - +56.2
+     - 0
+     - +10.3
+     - 0 (7 edges in reserve)
+     - 0
+     - 7,228
+     - r05_frozen_rtl_signoff
