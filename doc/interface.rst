@@ -177,6 +177,8 @@ one slot keeps the last CQIs, buffer and weight. Its reset flag is the OR
 of the reports, and the initial throughput is that of the last report
 with the flag.
 
+A retransmission request names one HARQ retransmission.
+
 .. list-table:: Retransmission request (type 2)
    :header-rows: 1
 
@@ -243,6 +245,8 @@ reset of ``core_clk`` withdraws it.
      - zero
    * - 15:0
      - bytes
+
+The end-of-slot beat closes every decision.
 
 .. list-table:: End-of-slot beat (kind 2)
    :header-rows: 1
@@ -464,6 +468,8 @@ or resource.
 
 7 Reset cases
 =============
+
+The table gives what each reset does to traffic in flight.
 
 .. list-table:: Outcomes of each reset
    :header-rows: 1

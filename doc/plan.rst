@@ -305,6 +305,9 @@ reset-pending map are 256-bit registers.
 4 Clocks, resets and modes
 ==========================
 
+The block has two clocks, a reset for each and two modes, as listed
+below.
+
 .. list-table:: Clocks, resets and modes
    :header-rows: 1
    :widths: 18 14 22 46
@@ -401,6 +404,8 @@ that it has already taken completes. No access is replayed.
 
 5 Units and pipeline
 ====================
+
+The RTL has one module a unit, as the table gives.
 
 .. list-table:: Units
    :header-rows: 1
@@ -565,6 +570,8 @@ that need all four passes.
 
 9 Targets
 =========
+
+The targets of the specification are summarized below.
 
 .. list-table:: Targets
    :header-rows: 1
