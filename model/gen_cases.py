@@ -12,7 +12,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from dls_model import (  # noqa: E402
-    DlsModel, SUBBANDS, UES, QUEUE_DEPTH, MASK16,
+    DlsModel, SUBBANDS, UES, QUEUE_DEPTH, MASK16, MASK32,
     REG_ID, REG_COMMIT, REG_STATUS, REG_SLOTS, REG_OVERRUNS, REG_RTX_DROPS,
     REG_DECISION_CYCLES, REG_RTX_LEVEL, REG_RATE,
     report_record, rtx_record, metric, reciprocal, ewma,
@@ -387,6 +387,9 @@ def build_directed():
 
     script.settle()
     script.read(REG_SLOTS)
+
+    # served bytes of table entry 1 decide the next slot
+    build_served_entry(script, rates)
     return script
 
 
@@ -427,6 +430,35 @@ def build_ewma_chain(script, rates):
     words = (script.model.throughput_word(121), script.model.throughput_word(130))
     assert [word & 0xFFFFFFFF for word in words] == [0x10000, 0xFFFF]
     assert [(beat["subband"], beat["ue"]) for beat in beats[:-1]] == [(7, 130), (6, 120)]
+
+
+def build_served_entry(script, rates):
+    """Make a later grant hang on one bit of a served-table entry."""
+    high, middle, low = (cqi_of(rates, rate) for rate in (0x4000, 4000, 1000))
+    served = 0x110
+    rival = 0x5
+
+    # The second UE granted in a slot is held in entry 1 of the served table,
+    # and the third grant is the only table write after it. Its served bytes
+    # have bit 6 clear, and with that bit set the rival would win.
+    word = ewma(0, served)
+    assert metric(word, 4000) > metric(rival << 8, 4000) > metric(ewma(0, served | 0x40), 4000)
+
+    # slot A: three UEs from zero throughput, granted in metric order
+    script.report(150, only(0, high), 5000, reset=True)
+    script.report(151, only(1, middle), served, reset=True)
+    script.report(152, only(2, low), 5000, reset=True)
+    script.strobe()
+    trace = script.model.trace
+    assert trace.passes[0].assigned == [(0, 150), (1, 151), (2, 152)]
+    assert trace.served[151] == served
+
+    # slot B: UE 151 keeps its EWMA result against a reset UE
+    script.report(151, only(5, middle), 5000)
+    script.report(153, only(5, middle), 5000, reset=True, initial=rival)
+    beats = script.strobe()
+    assert script.model.throughput_word(151) & MASK32 == word
+    assert [(beat["subband"], beat["ue"]) for beat in beats[:-1]] == [(5, 151)]
 
 
 # ----------------------------------------------------------------------------
