@@ -60,7 +60,15 @@ delay from the Liberty view. ``ring_clk`` runs at 50 MHz and is
 asynchronous to ``core_clk``.
 
 Both resets are asserted asynchronously and may be released at any time.
-Each must be held low for at least 100 ns. The strobe and ring forward
+Each must be held low for at least 100 ns. The block bounds both reset
+pins with a maximum delay that leaves out clock latency, and the Liberty
+views cannot express that, so their setup figures for ``core_rst_n`` and
+``ring_rst_n`` include the macro's clock latency to the reset
+synchronizer (152 ps and 56 ps at SS). A parent that bounds these pins
+the same way must subtract those figures.
+
+The clock-to-output arcs of the views carry no derate, so the parent
+applies its 5% OCV derate to the macro's arcs as to its own cells. The strobe and ring forward
 paths keep working while a copy is in reset, so one copy can be reset
 without stopping its neighbours.
 

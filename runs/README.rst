@@ -97,3 +97,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,228
      - r05_frozen_rtl_signoff
+   * - R06, SIGNOFF PASS
+     - 1cd3db0
+     - sign-off, whole
+     - +56.2
+     - 0
+     - +10.3
+     - 0 (7 edges in reserve)
+     - 0
+     - 7,228
+     - r06_signoff_pass

@@ -14,45 +14,49 @@ one row.
 ## Status
 
 The RTL is frozen (commit aae3d20) and the outline is fixed at
-182.25 x 121.50 um. The macro is routed and every sign-off check passes,
-but it is **not signed off**: the whole run R05 failed gate simulation on a
-bench fault, fixed since and passed in a gate-simulation run of its own,
-and the project's check of the Liberty views leaves the two reset ports
-open (below). The figures come from R05 on commit b0480f0 unless the table
-says otherwise.
+182.25 x 121.50 um. The whole sign-off run R06 on commit 1cd3db0 ended in
+**SIGNOFF PASS** (28 checks passed, the rest not applicable), and every
+figure below comes from it unless the table says otherwise. The macro is
+still **not signed off**, because one of the project's own checks fails:
+the Liberty views take the two reset ports up to 152 ps later than the
+routed macro (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 983.04 MHz (1017.25 ps) | setup slack +56.2 ps at SS with 5% OCV | R05 |
-| Hold | SS and FF | +34.5 ps at SS, +10.3 ps at FF | R05 |
-| core_clk insertion at SS | at most 350 ps | 235.9 ps over all 10,214 sinks with the SRAM clock pins | R05 |
-| core_clk skew at SS | within 80 ps | 41.2 ps over all sinks, 18.5 ps over registers | R05 |
-| SLVT share | at most 28% | 0% (LVT 4,746, RVT 38,783) | R05 |
-| Static IR drop | at most 2.5% a rail | 1.07% VDD, 1.10% VSS | R05 |
-| Decision length | at most 4,000 cycles | 2,294 cycles, four passes, 256 UEs | bench, R05 |
-| Outline | 3:2 at 54% | 182.25 x 121.50 um, 53.8% at the floorplan, 56.7% routed | R05 |
-| West and east pin offsets | identical | 10 pairs identical | R05 |
-| Routing | M1 to M7, M8 and M9 for the grid | no signal above M7, 0 router violations, DRC and LVS clean | R05 |
-| Timing models | within 10 ps | data ports within 0.52 ps; reset ports 39 to 152 ps off | views check, 905b1b4 |
-| Function | bit-exact to the model | 12 bench runs pass; gate simulation 24 of 24 | cb9afb6 |
-| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches, mutants 26 of 30 and 20 of 20 | R05 |
+| Clock | 983.04 MHz (1017.25 ps) | setup slack +56.2 ps at SS with 5% OCV | R06 |
+| Hold | SS and FF | +34.5 ps at SS, +10.3 ps at FF | R06 |
+| core_clk insertion at SS | at most 350 ps | 235.9 ps over all 10,214 sinks with the SRAM clock pins | R06 |
+| core_clk skew at SS | within 80 ps | 41.2 ps over all sinks, 18.5 ps over registers | R06 |
+| SLVT share | at most 28% | 0% (LVT 4,746, RVT 38,783) | R06 |
+| Static IR drop | at most 2.5% a rail | 1.07% VDD, 1.10% VSS | R06 |
+| Decision length | at most 4,000 cycles | 2,294 cycles, four passes, 256 UEs | R06 bench |
+| Outline | 3:2 at 54% | 182.25 x 121.50 um, 53.8% at the floorplan, 56.7% routed | R06 |
+| Placed cells | about 50,000 | 43,529 at 9 lanes | R06 |
+| West and east pin offsets | identical | 10 pairs identical | R06 |
+| Routing | M1 to M7, M8 and M9 for the grid | no signal above M7, 0 router violations, DRC and LVS clean | R06 |
+| Timing models | within 10 ps | data ports within 0.52 ps; reset ports 39 to 152 ps off | R06 views check |
+| Function | bit-exact to the model | 12 bench runs pass; gate simulation 24 of 24 | R06 |
+| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches; mutants 27 of 30 and 20 of 20 in control logic | mutant run on the directed case of this commit |
 
 ## What is open
 
 - The Liberty views take `core_rst_n` and `ring_rst_n` up to 152 ps later
   than the routed macro. The block bounds both resets with
   `set_max_delay -ignore_clock_latency`, and a Liberty setup arc cannot
-  leave out the internal clock latency. It is listed in `signoff/pending`.
-- The last whole sign-off run (R05) predates the bench fix of commit
-  cb9afb6. Only gate simulation was run again after it.
-- Four of the 30 drawn mutants survive, within the bar of 26. A bit of a
-  served-bytes entry changed no grant order in the workload, and no better
-  test has been written for it yet. A reset value of a staging shift field
-  changes no rate, since the mantissa beside it resets to zero, and the
-  ring node's write-data capture on a read is never used. These two were
-  reasoned about, not proved. The fourth drops one stage of the reset
-  synchronizer and moves the release by one edge, which the specification
-  does not pin.
+  leave out the internal clock latency. It is listed in `signoff/pending`,
+  and the integration notes tell the parent to subtract the insertion
+  delay.
+- Three of the 30 drawn mutants survive, within the bar of 26. A reset
+  value of a staging shift field changes no rate, since the mantissa beside
+  it resets to zero, and the ring node's write-data capture on a read is
+  never used. These two were reasoned about, not proved. The third drops
+  one stage of the reset synchronizer and moves the release by one edge,
+  which the specification does not pin. A fourth, a bit of a served-bytes
+  entry, is caught since two slots were added to the `directed` case.
+- The lane tiles are placed by the timing-driven placer, not fenced into
+  one row across the middle as the plan draws them. They spread over the
+  middle and the south-west of the core (`runs/r06_place.png`). Timing is
+  met, so no region was added.
 - The DRC deck sampled 50 of the die's 247 windows, and crossings were not
   searched in the shift mode. Both are the sign-off command's own limits.
 
