@@ -378,6 +378,12 @@ A reset of ``ring_clk`` alone does the following.
   moving east with their hop counts decremented. A packet addressed to a
   copy in reset leaves unserved.
 
+After ``core_rst_n`` rises, ``ingest_tready`` rises at the 261st
+``core_clk`` edge: four edges through the synchronizer and plain flops,
+256 cycles of initialization and the port register. A release inside the
+synchronizer's setup window can add one edge. In ``test_mode`` it rises
+at the 257th edge.
+
 The minimum length of each reset is 100 ns (5 ``ring_clk`` cycles, about
 98 ``core_clk`` cycles). It covers the synchronizers and plain flops of
 both domains, the clock-gate opening and the handshake abort, in which the

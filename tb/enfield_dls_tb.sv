@@ -389,7 +389,18 @@ module enfield_dls_tb;
   // Reset gating of the handshakes
   bit core_known = 1'b0;
 
+  // ingest_tready rises at the 261st edge after the release (257th in test
+  // mode): synchronizer and plain flops, initialization, port register.
+  bit init_waiting = 1'b0;
+  always @(posedge core_rst_n) init_waiting = core_episode;
+
   task automatic check_reset_gating();
+    if (init_waiting && core_rst_n && s_ingest_tready === 1'b1) begin
+      init_waiting = 1'b0;
+      if (core_release_edges != INIT_CYCLES + 1 + (test_mode ? 0 : SYNC_EDGES))
+        fail($sformatf("ingest_tready rose %0d edges after the reset, not %0d", core_release_edges,
+                       INIT_CYCLES + 1 + (test_mode ? 0 : SYNC_EDGES)));
+    end
     if (core_checks) begin
       if (!core_rst_n && core_fall_edges >= 2)
         core_known = 1'b1;

@@ -36,7 +36,7 @@ routed macro (below).
 | Routing | M1 to M7, M8 and M9 for the grid | no signal above M7, 0 router violations, DRC and LVS clean | R06 |
 | Timing models | within 10 ps | data ports within 0.52 ps; reset ports 39 to 152 ps off | R06 views check |
 | Function | bit-exact to the model | 12 bench runs pass; gate simulation 24 of 24 | R06 |
-| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches; mutants 27 of 30 and 20 of 20 in control logic | mutant run on the directed case of this commit |
+| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches; mutants 28 of 30 and 20 of 20 in control logic | mutant run on this commit |
 
 ## What is open
 
@@ -46,13 +46,13 @@ routed macro (below).
   leave out the internal clock latency. It is listed in `signoff/pending`,
   and the integration notes tell the parent to subtract the insertion
   delay.
-- Three of the 30 drawn mutants survive, within the bar of 26. A reset
-  value of a staging shift field changes no rate, since the mantissa beside
-  it resets to zero, and the ring node's write-data capture on a read is
-  never used. These two were reasoned about, not proved. The third drops
-  one stage of the reset synchronizer and moves the release by one edge,
-  which the specification does not pin. A fourth, a bit of a served-bytes
-  entry, is caught since two slots were added to the `directed` case.
+- Two of the 30 drawn mutants survive, within the bar of 26. A reset value
+  of a staging shift field changes no rate, since the mantissa beside it
+  resets to zero, and the ring node's write-data capture on a read is never
+  used. Both were reasoned about, not proved. Two earlier survivors, a
+  served-bytes bit and a dropped reset-synchronizer stage, are caught since
+  the `directed` case gained two slots and the bench checks the edge at
+  which `ingest_tready` rises after a reset.
 - The lane tiles are placed by the timing-driven placer, not fenced into
   one row across the middle as the plan draws them. They spread over the
   middle and the south-west of the core (`runs/r06_place.png`). Timing is
