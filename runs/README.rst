@@ -107,3 +107,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,228
      - r06_signoff_pass
+   * - R07, last commit
+     - e3e50df
+     - sign-off, whole
+     - +56.2
+     - 0
+     - +10.3
+     - 0 (7 edges in reserve)
+     - 0
+     - 7,228
+     - r07_final_commit

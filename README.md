@@ -14,29 +14,30 @@ one row.
 ## Status
 
 The RTL is frozen (commit aae3d20) and the outline is fixed at
-182.25 x 121.50 um. The whole sign-off run R06 on commit 1cd3db0 ended in
-**SIGNOFF PASS** (28 checks passed, the rest not applicable), and every
-figure below comes from it unless the table says otherwise. The macro is
+182.25 x 121.50 um. The whole sign-off runs R06 (commit 1cd3db0) and R07
+(commit e3e50df, the last change to the bench) both ended in **SIGNOFF
+PASS** (28 checks passed, the rest not applicable), with the same layout
+and figures. Every figure below comes from R07. The macro is
 still **not signed off**, because one of the project's own checks fails:
 the Liberty views take the two reset ports up to 152 ps later than the
 routed macro (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 983.04 MHz (1017.25 ps) | setup slack +56.2 ps at SS with 5% OCV | R06 |
-| Hold | SS and FF | +34.5 ps at SS, +10.3 ps at FF | R06 |
-| core_clk insertion at SS | at most 350 ps | 235.9 ps over all 10,214 sinks with the SRAM clock pins | R06 |
-| core_clk skew at SS | within 80 ps | 41.2 ps over all sinks, 18.5 ps over registers | R06 |
-| SLVT share | at most 28% | 0% (LVT 4,746, RVT 38,783) | R06 |
-| Static IR drop | at most 2.5% a rail | 1.07% VDD, 1.10% VSS | R06 |
-| Decision length | at most 4,000 cycles | 2,294 cycles, four passes, 256 UEs | R06 bench |
-| Outline | 3:2 at 54% | 182.25 x 121.50 um, 53.8% at the floorplan, 56.7% routed | R06 |
-| Placed cells | about 50,000 | 43,529 at 9 lanes | R06 |
-| West and east pin offsets | identical | 10 pairs identical | R06 |
-| Routing | M1 to M7, M8 and M9 for the grid | no signal above M7, 0 router violations, DRC and LVS clean | R06 |
-| Timing models | within 10 ps | data ports within 0.52 ps; reset ports 39 to 152 ps off | R06 views check |
-| Function | bit-exact to the model | 12 bench runs pass; gate simulation 24 of 24 | R06 |
-| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches; mutants 28 of 30 and 20 of 20 in control logic | mutant run on this commit |
+| Clock | 983.04 MHz (1017.25 ps) | setup slack +56.2 ps at SS with 5% OCV | R07 |
+| Hold | SS and FF | +34.5 ps at SS, +10.3 ps at FF | R07 |
+| core_clk insertion at SS | at most 350 ps | 235.9 ps over all 10,214 sinks with the SRAM clock pins | R07 |
+| core_clk skew at SS | within 80 ps | 41.2 ps over all sinks, 18.5 ps over registers | R07 |
+| SLVT share | at most 28% | 0% (LVT 4,746, RVT 38,783) | R07 |
+| Static IR drop | at most 2.5% a rail | 1.07% VDD, 1.10% VSS | R07 |
+| Decision length | at most 4,000 cycles | 2,294 cycles, four passes, 256 UEs | R07 bench |
+| Outline | 3:2 at 54% | 182.25 x 121.50 um, 53.8% at the floorplan, 56.7% routed | R07 |
+| Placed cells | about 50,000 | 43,529 at 9 lanes | R07 |
+| West and east pin offsets | identical | 10 pairs identical | R07 |
+| Routing | M1 to M7, M8 and M9 for the grid | no signal above M7, 0 router violations, DRC and LVS clean | R07 |
+| Timing models | within 10 ps | data ports within 0.52 ps; reset ports 39 to 152 ps off | R07 views check |
+| Function | bit-exact to the model | 12 bench runs pass; gate simulation 24 of 24 | R07 |
+| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches; mutants 28 of 30 and 20 of 20 in control logic | R07 |
 
 ## What is open
 
