@@ -103,3 +103,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_decision_cycles"
 max    = 4000
+
+# Outline fixed at RTL freeze: 182.25 x 121.50 um, 3:2 at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 22143.3
+max    = 22143.4
