@@ -15,3 +15,6 @@ SYNTH_RUN   = $(SYNTH_TOOL) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/
 PNR_HOOK_FILE = tools/laypnr_hooks.tcl
 PNR_RUN     = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) SLVT_REPAIR=$(SLVT_REPAIR) PNR_HOOKS=$(PNR_HOOK_FILE) \
               $(PNR_TOOL) -exit
+
+# views: the layout tool's stamp replaced by the project's header
+VIEW_STAMP  = python3 tools/view_stamp.py
