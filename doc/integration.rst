@@ -59,13 +59,37 @@ and the L2 cluster from one tap, so it must take the macro's insertion
 delay from the Liberty view. ``ring_clk`` runs at 50 MHz and is
 asynchronous to ``core_clk``.
 
-Both resets are asserted asynchronously and may be released at any time.
-Each must be held low for at least 100 ns. The block bounds both reset
-pins with a maximum delay that leaves out clock latency, and the Liberty
-views cannot express that, so their setup figures for ``core_rst_n`` and
-``ring_rst_n`` include the macro's clock latency to the reset
-synchronizer (152 ps and 56 ps at SS). A parent that bounds these pins
-the same way must subtract those figures.
+Both resets are asserted asynchronously and may be released at any time,
+because each is released inside the macro by its own domain's reset
+synchronizer. The timing views carry no arc on either reset pin. The block
+bounds each reset to one ``core_clk`` period from the pin to every reset
+endpoint, with clock latency left out and the 30 ps setup uncertainty
+taken off. The budget below is what remains of that bound at the pin. A
+parent that bounds its reset wire the same way (``set_max_delay
+-ignore_clock_latency`` from its reset source to the macro pin) must stay
+within it.
+
+.. list-table:: Asynchronous reset pins
+   :header-rows: 1
+
+   * - Pin
+     - Arcs in the views
+     - Budget at SS
+     - Budget at TT
+     - Budget at FF
+     - Shortest pulse
+   * - ``core_rst_n``
+     - none
+     - 888.5 ps
+     - 929.0 ps
+     - 953.0 ps
+     - 100 ns
+   * - ``ring_rst_n``
+     - none
+     - 904.8 ps
+     - 942.1 ps
+     - 963.5 ps
+     - 100 ns
 
 The clock-to-output arcs of the views carry no derate, so the parent
 applies its 5% OCV derate to the macro's arcs as to its own cells. The strobe and ring forward

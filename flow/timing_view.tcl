@@ -17,5 +17,10 @@ read_sdc constraints/enfield_dls_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/final/enfield_dls.spef
 
+# The reset pins are asynchronous. A Liberty arc would take their bound
+# relative to the internal clock latency, so the views carry no arc on them
+# and the integration notes give the bound in the block's own form.
+set_false_path -from [get_ports {core_rst_n ring_rst_n}]
+
 set pvt [string tolower [dict get $corner_pvt $::env(VIEW_CORNER)]]
 write_timing_model -library_name enfield_dls_$pvt $views_dir/enfield_dls_$pvt.lib

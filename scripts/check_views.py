@@ -5,18 +5,27 @@
 # ----------------------------------------------------------------------------
 """Compares the port figures of the routed macro with those of its views.
 
-Usage: check_views.py --work DIR [--corners ss tt ff] [--tolerance PS]
+Usage: check_views.py --work DIR --views DIR --notes RST
+                      [--corners ss tt ff] [--tolerance PS]
 
-DIR holds CORNER_flat.txt and CORNER_view.txt from scripts/check_views.tcl
-for each corner. Every figure (input setup and hold required times, output
-arrivals, input to output delays) must be found on both sides and agree
-within the tolerance. Exits 1 on any difference, on a port or figure found
-on one side only, and when a report is missing, cut short or unreadable.
+The work folder holds CORNER_flat.txt and CORNER_view.txt from
+scripts/check_views.tcl for each corner. Every figure (input setup and hold
+required times, output arrivals, input to output delays) must be found on
+both sides and agree within the tolerance.
+
+The asynchronous reset pins are those of the table "Asynchronous reset
+pins" in the integration notes. Their Liberty pins in the views folder must
+carry no timing group, as the table states, and the routed macro's budget
+at each pin must agree with the table's within the tolerance.
+
+Exits 1 on any difference, on a port or figure found on one side only, and
+when a report, a view or the table is missing, cut short or unreadable.
 The summary is also written to DIR/views_check.rpt.
 """
 
 import argparse
 import os
+import re
 import sys
 
 FIGURES = {
@@ -60,6 +69,107 @@ def read_report(path):
     return ports, figures, unclocked
 
 
+RESET_TABLE = "Asynchronous reset pins"
+RESET_HEADER = ["Pin", "Arcs in the views", "Budget at SS", "Budget at TT", "Budget at FF", "Shortest pulse"]
+
+
+def read_reset_table(path):
+    """Pins of the notes' reset table, each with its arcs and budgets."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    starts = [number for number, line in enumerate(lines)
+              if line.strip() == ".. list-table:: " + RESET_TABLE]
+    if len(starts) != 1:
+        raise ValueError("%s has %d tables named '%s', not one" % (path, len(starts), RESET_TABLE))
+    rows = []
+    for line in lines[starts[0] + 1:]:
+        text = line.strip()
+        if text.startswith(":") or not text and not rows:
+            continue
+        if not text:
+            break
+        if not line.startswith("   "):
+            break
+        if text.startswith("* - "):
+            rows.append([text[4:]])
+        elif text.startswith("- ") and rows:
+            rows[-1].append(text[2:])
+        else:
+            raise ValueError("%s: unreadable line in '%s': %s" % (path, RESET_TABLE, text))
+    if not rows or rows[0] != RESET_HEADER:
+        raise ValueError("%s: '%s' has not the columns %s" % (path, RESET_TABLE, ", ".join(RESET_HEADER)))
+    pins = {}
+    for row in rows[1:]:
+        if len(row) != len(RESET_HEADER):
+            raise ValueError("%s: row %s of '%s' has %d cells" % (path, row[0], RESET_TABLE, len(row)))
+        pin = row[0].strip("`")
+        if row[1] != "none":
+            raise ValueError("%s: %s has arcs '%s'; the check knows only 'none'" % (path, pin, row[1]))
+        budgets = {}
+        for corner, cell in zip(("ss", "tt", "ff"), row[2:5]):
+            match = re.fullmatch(r"([0-9]+(?:\.[0-9]+)?) ps", cell)
+            if not match:
+                raise ValueError("%s: budget '%s' of %s is not in ps" % (path, cell, pin))
+            budgets[corner] = float(match.group(1))
+        pins[pin] = budgets
+    if not pins:
+        raise ValueError("%s: '%s' lists no pin" % (path, RESET_TABLE))
+    return pins
+
+
+def liberty_pin(path, pin):
+    """Direction and count of timing groups of one pin of a Liberty file."""
+    with open(path) as handle:
+        text = handle.read()
+    found = [match.end() for match in re.finditer(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(pin), text)]
+    if len(found) != 1:
+        raise ValueError("%s has %d pins %s, not one" % (path, len(found), pin))
+    depth, index = 1, found[0]
+    while depth and index < len(text):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        index += 1
+    if depth:
+        raise ValueError("%s: pin %s is not closed" % (path, pin))
+    body = text[found[0]:index - 1]
+    direction = re.search(r"\bdirection\s*:\s*(\w+)\s*;", body)
+    if not direction:
+        raise ValueError("%s: pin %s has no direction" % (path, pin))
+    return direction.group(1), len(re.findall(r"\btiming\s*\(", body))
+
+
+def check_resets(corner, flat, view, pins, library, tolerance):
+    """Problems of the reset pins at one corner; their figures are taken out."""
+    problems, lines = [], []
+    for pin, budgets in sorted(pins.items()):
+        try:
+            direction, arcs = liberty_pin(library, pin)
+        except (OSError, ValueError) as error:
+            problems.append("%s: %s" % (corner, error))
+            continue
+        if direction != "input":
+            problems.append("%s: %s is an %s in %s" % (corner, pin, direction, library))
+        if arcs:
+            problems.append("%s: %s carries %d timing groups in %s; the notes state none"
+                            % (corner, pin, arcs, library))
+        carried = [key for key in view[1] if key[1] == pin]
+        for key in carried:
+            problems.append("%s: the view times %s (%.1f ps); the notes state no arc"
+                            % (corner, describe(key), view[1].pop(key)))
+        measured = [key for key in flat[1] if key[1] == pin]
+        if len(measured) != 1 or measured[0][0] != "input" or measured[0][3:] != ("rise", "max"):
+            problems.append("%s: the macro gives %d figures for %s, not one release bound"
+                            % (corner, len(measured), pin))
+        for key in measured:
+            budget = flat[1].pop(key)
+            difference = budgets[corner] - budget
+            lines.append("%-6s %-12s %-8s %10.1f %10.1f %+8.1f %6d"
+                         % (corner, pin, key[2], budget, budgets[corner], difference, arcs))
+            if abs(difference) > tolerance:
+                problems.append("%s: budget of %s is %.1f ps in the macro and %.1f ps in the notes"
+                                % (corner, pin, budget, budgets[corner]))
+    return lines, problems
+
+
 def describe(key):
     kind, port, other, edge, bound = key
     if kind == "through":
@@ -98,11 +208,18 @@ def compare(corner, flat, view, tolerance):
 def main(arguments):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--work", required=True)
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--notes", required=True)
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     parser.add_argument("--tolerance", type=float, default=10.0)
     options = parser.parse_args(arguments)
 
-    lines, rows, problems, notes = [], [], [], []
+    lines, rows, problems, notes, reset_lines = [], [], [], [], []
+    try:
+        reset_pins = read_reset_table(options.notes)
+    except (OSError, ValueError) as error:
+        problems.append("notes: %s" % error)
+        reset_pins = None
     for corner in options.corners:
         try:
             flat = read_report(os.path.join(options.work, corner + "_flat.txt"))
@@ -110,6 +227,12 @@ def main(arguments):
         except (OSError, ValueError) as error:
             problems.append("%s: %s" % (corner, error))
             continue
+        if reset_pins is not None:
+            library = os.path.join(options.views, "enfield_dls_%s.lib" % corner)
+            corner_lines, corner_problems = check_resets(corner, flat, view, reset_pins, library,
+                                                         options.tolerance)
+            reset_lines += corner_lines
+            problems += corner_problems
         corner_rows, corner_problems = compare(corner, flat, view, options.tolerance)
         rows += corner_rows
         problems += corner_problems
@@ -136,6 +259,11 @@ def main(arguments):
                          % (corner, figure, len(selected), port, other, edge, flat_time, view_time, difference))
 
     lines.append("")
+    lines.append("Asynchronous reset pins, budget at the pin in the routed macro and the notes (ps):")
+    lines.append("%-6s %-12s %-8s %10s %10s %8s %6s" % ("corner", "pin", "clock", "macro", "notes", "diff", "arcs"))
+    lines += reset_lines
+
+    lines.append("")
     lines.append("Largest differences of all:")
     for corner, key, flat_time, view_time, difference in sorted(rows, key=lambda row: -abs(row[4]))[:10]:
         lines.append("%-6s %-52s %10.1f %10.1f %+8.1f" % (corner, describe(key), flat_time, view_time, difference))
@@ -149,6 +277,9 @@ def main(arguments):
     if len(problems) > shown:
         lines.append("FAIL and %d more" % (len(problems) - shown))
 
+    if reset_pins is not None and len(reset_lines) != len(reset_pins) * len(options.corners):
+        problems.append("reset budgets compared %d times, not %d"
+                        % (len(reset_lines), len(reset_pins) * len(options.corners)))
     if problems or not rows:
         lines.append("check_views: FAIL, %d problems over %d compared figures at %s (tolerance %g ps)"
                      % (len(problems), len(rows), ", ".join(options.corners), options.tolerance))

@@ -114,5 +114,5 @@ views-check:
 	rm -f $(foreach pvt,$(VIEWS_CHECK_PVTS),$(VIEWS_CHECK_DIR)/$(pvt)_*) $(VIEWS_CHECK_DIR)/views_check.rpt
 	@failed=0; \
 	$(foreach pvt,$(VIEWS_CHECK_PVTS),$(foreach side,flat view,$(call views_check_run,$(pvt),$(side)))) \
-	python3 scripts/check_views.py --work $(VIEWS_CHECK_DIR) --corners $(VIEWS_CHECK_PVTS) || failed=1; \
+	python3 scripts/check_views.py --work $(VIEWS_CHECK_DIR) --views $(VIEWS_CHECK_VIEWS) --notes doc/integration.rst --corners $(VIEWS_CHECK_PVTS) || failed=1; \
 	exit $$failed

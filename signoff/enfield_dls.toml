@@ -12,6 +12,27 @@ def   = "build/flow/final/enfield_dls.def"
 gds   = "build/flow/final/enfield_dls.gds"
 
 # ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+# make views-commit copies them from the build
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/enfield_dls_*.sdc"
+built     = "build/flow/views/enfield_dls_*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built     = "build/flow/views/pin_order.csv"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
