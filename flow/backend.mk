@@ -54,8 +54,10 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(FINAL_DEF) -rd gds=$@ > $(FLOW_DIR)/logs/8_gds.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/8_gds.log; exit 1; }
 
-$(LAYOUT_PNG): $(FINAL_GDS) flow/layout_picture.py
-	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) -rd png=$@
+# Under -zz the labels crash the viewer, so the picture runs under -z
+# with an offscreen display.
+$(LAYOUT_PNG): $(FINAL_DEF) flow/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/layout_picture.py -rd def=$(FINAL_DEF) -rd png=$@
 
 clean-backend:
 	rm -rf $(CTS_DB) $(GROUTE_DB) $(ROUTED_DB) $(FINAL_DIR) $(VIEWS_DIR)

@@ -6,7 +6,6 @@
 
 import os
 import re
-import sys
 
 import klayout.db as db
 
@@ -26,7 +25,7 @@ cell_gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) 
 
 for path in [def_file] + lef_files + cell_gds:
     if not os.path.isfile(path):
-        sys.exit("gds: missing input %s" % path)
+        raise RuntimeError("gds: missing input %s" % path)
 
 # ----------------------------------------------------------------------------
 # DEF with the platform's layer map
@@ -45,7 +44,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit("gds: the DEF has no cell %s" % top_name)
+    raise RuntimeError("gds: the DEF has no cell %s" % top_name)
 
 # ----------------------------------------------------------------------------
 # Cell layouts
@@ -70,7 +69,7 @@ for path in cell_gds:
 missing = sorted(name for name in masters
                  if layout.cell(name).is_empty() and not allow_empty.match(name))
 if missing:
-    sys.exit("gds: no layout for %d cells: %s" % (len(missing), ", ".join(missing[:10])))
+    raise RuntimeError("gds: no layout for %d cells: %s" % (len(missing), ", ".join(missing[:10])))
 
 # ----------------------------------------------------------------------------
 # Output
