@@ -34,7 +34,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width 0.080 -spacing 5.590 -pitch 11.880 -offset 2.295
-add_pdn_stripe -grid core -layer M9 -width 0.400 -spacing 1.600 -pitch  4.000 -offset 1.000
+# The chip abuts copies on their west and east edges, so the M9 pitch
+# divides the die width (45 x 4.05 um) and the straps of every copy lie on
+# one chip-wide pattern. The first strap's centre is 1.012 um from the die
+# edge, so the gap across a seam equals the spacing inside a copy and the
+# outermost straps stay inside the core.
+add_pdn_stripe -grid core -layer M9 -width 0.400 -spacing 1.625 -pitch  4.050 -offset 0.202
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
