@@ -23,9 +23,9 @@ and subband 17 holds the last PRB.
 
 The lane count ``LANES`` sets the size. Subband ``s`` is handled by lane
 ``s mod LANES`` in phase ``s div LANES``, so one UE takes ``18 / LANES``
-cycles. Only 6 and 9 lanes divide the 18 subbands, so ``LANES`` is 6
-(3 cycles a UE) or 9 (2 cycles a UE). The value chosen after trial
-synthesis is recorded in section 10.
+cycles. Only 6 and 9 lanes divide the 18 subbands, so ``LANES`` can be 6
+(3 cycles a UE) or 9 (2 cycles a UE). The macro is built with ``LANES`` =
+9, for the reasons given in section 10.
 
 2 Function
 ==========
@@ -43,40 +43,49 @@ accepted on the grant stream. The steps are listed in the table below.
 
 .. list-table:: Decision steps
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 16 52 16 16
 
    * - Step
      - Work
      - Cycles (6 lanes)
+     - Cycles (9 lanes)
    * - Swap
      - Records already accepted at the port are written, then the shadow
        banks become active, the reported maps move, the drained mask and
        served table clear, and the lanes load a committed rate table
      - 2 to 6
+     - 2 to 6
    * - Retransmissions
      - The queue entries present at the swap are served first, one per
        free subband, overlapped with pass 1
      - up to 4 per entry, hidden
+     - up to 4 per entry, hidden
    * - Metric pass k
      - Every UE through the lanes, best two candidates per subband
      - 768 + 8
+     - 512 + 8
    * - Assignment k
      - Unassigned subbands in descending winner metric, with buffer
        deduction
+     - ranking 18 + 4, then at most 5 a subband
      - ranking 18 + 4, then at most 5 a subband
    * - Rescan
      - Passes 2 to 4, with drained UEs masked, while the end condition of
        section 2.6 is not met
      -
+     -
    * - End of slot
      - The end-of-slot beat
+     - 2
      - 2
    * - Worst case
      - Four passes
      - about 3,560 of 4,000
+     - about 2,540 of 4,000
    * - Update sweep
      - EWMA of all 256 UEs into the shadow throughput bank, after the
        sequencer ends
+     - about 800, outside the 4,000
      - about 800, outside the 4,000
 
 A strobe is a rising edge of the registered ``strobe_in``. A strobe is
@@ -502,9 +511,20 @@ the synthesized and scan-inserted area.
   pairs at the east side, mirrored so that each pair's pin edges face a
   shared channel of at least 14 um, where the bank muxes and read
   registers sit. The retransmission queue sits near the sequencer.
-- The lane tiles form a row across the middle with the reciprocal unit at
-  its east end beside the throughput pair. The sequencer and grant logic
-  lie south of the tiles, ingest north of them.
+- The lane tiles are placed by the timing-driven placer with no region.
+  They fill the middle of the core from the north to the south edge, east
+  of the CQI pair, and reach round the CQI macros over the south-west
+  quarter. The sequencer lies east of the tiles beside the throughput and
+  buffer-status pairs, with its ranking logic in a band through the tiles.
+  Registers and grant logic lie at the south edge, ingest at the north
+  edge and slot control in the north-east corner.
+- Each tile has neighbours on two sides. Its candidate lists feed the
+  sequencer's ranking, its rate table loads from the registers' staging
+  copy, and the sequencer reads lane 0's table. A region that held the
+  tiles in a band across the middle left the tiles' own paths as they
+  were, cost the sequencer's ranking, its rate read and the register
+  read multiplexer 39 to 155 ps, and left 4 ps of setup slack against
+  67 ps without it, so no region is used (R08).
 - North pins are spread over the middle of the north edge above the
   ingest logic, south pins over the grant logic. Ring and strobe pins
   share one y band on the west and east edges, clear of the SRAMs, at
@@ -562,7 +582,9 @@ In ``shift`` every port has 30% of 10 ns.
 The decision length is at most 4,000 cycles for 256 reported UEs without
 back-pressure. At 6 lanes four passes take at most
 ``6 + 4 x (776 + 22 + 5 x 18) + 2`` = 3,560 cycles, plus a few cycles of
-handover between steps.
+handover between steps. At 9 lanes, as built, a pass takes 2 cycles a UE,
+so four passes take at most ``6 + 4 x (520 + 22 + 5 x 18) + 2`` = 2,536
+cycles. The testbench's workload run measures 2,294 cycles (R07).
 
 8 Verification
 ==============
@@ -609,6 +631,68 @@ The targets of the specification are summarized below.
 10 Size
 =======
 
-The lane count is chosen from the first synthesis: 6 or 9, whichever
-comes nearer 50,000 placed cells. The figures and the choice are in the
-run record of the trial synthesis.
+The lane count was chosen from the first synthesis as the one that comes
+nearer 50,000 placed cells. At 6 lanes the trial placed 34,570 cells and
+at 9 lanes 39,689, before the clock tree and hold repair (R01). ``LANES``
+is therefore 9. The routed macro has 43,529 placed cells (R07), which is
+the corrected planned size. No function was added or removed to reach a
+size.
+
+The estimate from field widths is compared with synthesis at 9 lanes
+(R01) in the table below.
+
+.. list-table:: Planned and synthesized size at 9 lanes
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Planned flops
+     - Synthesized cells
+     - Synthesized flops
+   * - Lane tiles and candidate lists
+     - 23,040
+     - 5,526
+     - 22,356
+     - 5,967
+   * - Sequencer and served table
+     - 3,200
+     - 1,110
+     - 7,766
+     - 1,793
+   * - Slot control, reported maps and drained mask
+     - 2,800
+     - 768
+     - 2,346
+     - 804
+   * - Ingest, grant, throughput update and reciprocal
+     - 3,400
+     - 1,200
+     - 4,191
+     - 1,209
+   * - Ring node and registers
+     - 1,500
+     - 480
+     - 1,387
+     - 495
+   * - Top, SRAM muxes and wrappers
+     - 600
+     - 200
+     - 1,440
+     - 8
+   * - Total
+     - 34,540
+     - 9,284
+     - 39,486
+     - 10,276
+
+The sequencer was the largest error, at 2.4 times its estimate, because
+the served table's lookups by UE and the ranking's 18 compares of 29 bits
+were not counted. The top was estimated with the SRAM read registers,
+which synthesis places in the units that use them.
+
+The plan expected scan, the clock tree and repair to add about 12,000
+cells to the synthesized netlist. They added 4,043 (39,486 synthesized,
+43,529 routed, R07). Scan flops replace the plain flops one for one and
+add no cell. The routed macro has 3,352 hold buffers, 483 clock buffers
+and 2,745 buffers and gates from timing and electrical repair, while
+placement's repair rebuilt or removed about 2,500 synthesized cells.
