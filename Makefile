@@ -17,3 +17,4 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 
 include flow/backend.mk
+include scripts/array.mk

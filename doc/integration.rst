@@ -8,66 +8,139 @@
 Enfield-DLS integration notes
 =====================================
 
-1 Placement in the chip
-=======================
+The figures in these notes come from run R10 of the run records, the
+sign-off run of the hand-off views.
+
+1 Placement and abutment
+========================
 
 The chip places four copies of ``enfield_dls`` abutted in one row below
 the L2 processor cluster, one copy a carrier. All four come from the one
-macro, so no copy differs in name, view or content. Copies abut on their
-west and east edges with no channel. Each copy's ``strobe_out`` and
-``ring_out_*`` pins stand at the same y offsets as ``strobe_in`` and
-``ring_in_*``, so the east neighbour's inputs meet them at the shared edge.
-The pin order file of the hand-off gives every pin's edge and offset.
+macro in orientation R0, so no copy differs in name, view or content. The
+die is 182.25 x 121.50 um, and copies abut on their west and east edges
+with no channel, at an x pitch of 182.25 um.
 
-The ingest stream enters on the north edge and the grant stream leaves on
-the south edge. Clocks and resets enter on the north edge, ``core_clk`` at
-its middle. The test ports are on the south edge.
+Each copy's ``strobe_out`` and ``ring_out_*`` pins stand at the same y
+offsets as ``strobe_in`` and ``ring_in_*``, so the east neighbour's inputs
+meet them at the shared edge. The ingest stream enters on the north edge
+and the grant stream leaves on the south edge. Clocks and resets enter on
+the north edge, ``core_clk`` at its middle. The test ports are on the
+south edge. The pin order file gives every pin's edge, layer and offset.
+
+A row of four copies was built from the macro's GDS and the kit's DRC
+deck was run on 4 um either side of each of the three seams (``make
+array-check``). The seams add no marker that the single macro's west and
+east edges do not have, and the supply straps of neighbours line up as
+section 6 states.
 
 2 Hand-off views
 ================
 
 ``make views`` builds the views below from the routed macro into
-``build/flow/views/``.
+``build/flow/views/``, with ``MANIFEST.txt`` naming each file, its corner
+or mode, its SHA-256 and the commit. The text views are also committed in
+``views/``, and every sign-off run checks that they equal the ones just
+built.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
-     - Content
-   * - GDS
-     - the macro's layout; the SRAMs are the kit's abstract macros
-   * - LEF
-     - size, pins on M4 to M7 and the M9 supply straps, obstructions
-   * - Liberty
-     - SS, TT and FF, each written in its own session from the routed
-       macro with its extracted parasitics
+     - Files
+     - Written by
+     - Committed
+   * - Layout
+     - ``enfield_dls.gds``
+     - ``flow/gds.py``, the routed DEF merged with the cell layouts; the
+       SRAMs are the kit's abstract macros
+     - no
+   * - Abstract
+     - ``enfield_dls.lef``
+     - ``flow/views.tcl``; signal pins on M4 (west and east) and M5
+       (north and south), the M9 supply straps, and M1 to M9 blocked over
+       the die
+     - yes
+   * - Timing models
+     - ``enfield_dls_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``flow/timing_view.tcl``, one session a corner, from the routed
+       netlist and its parasitics, with no input drivers
+     - yes
    * - Netlist
-     - the routed, scan-stitched gate-level netlist
-   * - SPEF
-     - parasitics of the routed macro at each corner
-   * - SDC
-     - the ``func`` and ``shift`` constraints of the block
+     - ``enfield_dls.v``
+     - ``flow/views.tcl``; routed and scan-stitched
+     - no
+   * - Parasitics
+     - ``enfield_dls_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``flow/final.tcl``; the kit's extraction rules hold one RC
+       corner, so the three files are one extraction
+     - no
+   * - Constraints
+     - ``enfield_dls_func.sdc``, ``enfield_dls_shift.sdc``
+     - ``flow/mode_sdc.tcl``, each mode's constraints written out on the
+       routed netlist
+     - yes
    * - Pin order
-     - every pin with its edge, layer and offset
+     - ``pin_order.csv``
+     - ``flow/pins.tcl``
+     - yes
 
-3 Clocks and resets
-===================
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C). The timing models agree with the routed macro within 0.5 ps on every
+port that has an arc (``make views-check``). Their clock-to-output arcs
+carry no derate, so the parent applies its 5% OCV derate to the macro's
+arcs as to its own cells.
 
-``core_clk`` runs at 983.04 MHz and reaches the registers with an
-insertion delay of at most 350 ps at SS. The top balances the four copies
-and the L2 cluster from one tap, so it must take the macro's insertion
-delay from the Liberty view. ``ring_clk`` runs at 50 MHz and is
-asynchronous to ``core_clk``.
+3 Clocks
+========
 
-Both resets are asserted asynchronously and may be released at any time,
-because each is released inside the macro by its own domain's reset
-synchronizer. The timing views carry no arc on either reset pin. The block
-bounds each reset to one ``core_clk`` period from the pin to every reset
-endpoint, with clock latency left out and the 30 ps setup uncertainty
-taken off. The budget below is what remains of that bound at the pin. A
-parent that bounds its reset wire the same way (``set_max_delay
+``core_clk`` runs at 983.04 MHz and ``ring_clk`` at 50 MHz. The two are
+asynchronous to each other. The top balances the four copies and the L2
+cluster from one tap, so it must take the macro's insertion delay from
+the timing models. The table gives the models' clock tree paths at an
+input slew of 20 ps.
+
+.. list-table:: Clock insertion delay in the timing models (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - TT min
+     - TT max
+     - FF min
+     - FF max
+   * - ``core_clk``
+     - 162.0
+     - 217.1
+     - 121.4
+     - 159.8
+     - 97.4
+     - 127.4
+   * - ``ring_clk``
+     - 65.4
+     - 70.9
+     - 53.0
+     - 57.4
+     - 45.6
+     - 49.4
+
+4 Resets
+========
+
+Both resets are active low, asserted asynchronously and released at any
+time, because each is released inside the macro by its own domain's
+reset synchronizer. Each must be held low for at least 100 ns. The strobe
+and ring forward paths keep working while a copy is in reset, so one copy
+can be reset without stopping its neighbours.
+
+The timing models carry no arc on either reset pin. The block bounds each
+reset to one ``core_clk`` period from the pin to every reset endpoint,
+with clock latency left out and the 30 ps setup uncertainty taken off.
+The budget below is what remains of that bound at the pin. A parent that
+bounds its reset wire the same way (``set_max_delay
 -ignore_clock_latency`` from its reset source to the macro pin) must stay
-within it.
+within it. ``make views-check`` compares these budgets with the routed
+macro.
 
 .. list-table:: Asynchronous reset pins
    :header-rows: 1
@@ -80,23 +153,18 @@ within it.
      - Shortest pulse
    * - ``core_rst_n``
      - none
-     - 888.5 ps
-     - 929.0 ps
-     - 953.0 ps
+     - 895.0 ps
+     - 932.5 ps
+     - 954.8 ps
      - 100 ns
    * - ``ring_rst_n``
      - none
-     - 904.8 ps
-     - 942.1 ps
-     - 963.5 ps
+     - 933.7 ps
+     - 959.3 ps
+     - 973.6 ps
      - 100 ns
 
-The clock-to-output arcs of the views carry no derate, so the parent
-applies its 5% OCV derate to the macro's arcs as to its own cells. The strobe and ring forward
-paths keep working while a copy is in reset, so one copy can be reset
-without stopping its neighbours.
-
-4 Register ring
+5 Register ring
 ===============
 
 The ring addresses the copies by hop count, 0 for the west copy to 3 for
@@ -105,10 +173,96 @@ headers of two read or write packets to one copy, and send the collect of
 a read at least 12 cycles after its read. A packet that comes sooner
 returns with the busy bit set and must be sent again.
 
-5 Power
+6 Power
 =======
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``. The static IR
-drop limit of 2.5% per rail is shared with the chip's own grid, since the
-drops add. Signals use M1 to M7 only, so the chip may route M8 and M9 over
-the macro outside its supply straps.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, which run north
+to south over the whole die height. Signals use M2 to M7, and M8 carries
+supply bars inside the macro. The LEF blocks M1 to M9 over the whole die,
+so the chip routes nothing across the macro and joins its grid to the M9
+straps, which it continues north and south of the row.
+
+.. list-table:: Supply straps, centres from the die's lower-left corner (um)
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Direction
+     - Width
+     - Pitch
+     - First offset
+     - Count
+   * - M9
+     - ``VSS``
+     - vertical
+     - 0.400
+     - 4.050
+     - x = 1.012
+     - 45
+   * - M9
+     - ``VDD``
+     - vertical
+     - 0.400
+     - 4.050
+     - x = 3.037
+     - 45
+   * - M8
+     - ``VSS``
+     - horizontal
+     - 0.080
+     - 11.880
+     - y = 2.835
+     - 10
+   * - M8
+     - ``VDD``
+     - horizontal
+     - 0.080
+     - 11.880
+     - y = 8.505
+     - 10
+
+The M9 pitch divides the die width 45 times, and the gap across a seam
+equals the 2.025 um between straps inside a copy. A chip grid on M9 at a
+pitch of 4.05 um from the row's west edge therefore lands on every strap
+of every copy.
+
+The static IR drop limit is 2.5% per rail, counted from the chip's bumps,
+and the drops of the chip grid and the macro add. The macro's own drop
+from its M9 straps to the cells is given in section 7 of the README's
+targets table, and the rest of the 2.5% is the chip grid's share.
+
+7 Scan
+======
+
+Scan is full, with eight chains stitched by placement. The chains shift
+at 100 MHz (10 ns, mode ``shift``) with ``test_mode`` and ``scan_en``
+high. ``test_mode`` also takes each reset synchronizer's output from its
+reset pin, so the tester controls both resets directly. Chains 0 and 7
+invert the shifted data, because the kit's scan flop has only an inverted
+output and those chains hold an odd count of inversions.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Polarity
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``core_clk``
+     - 1,457
+     - inverted
+   * - 1 to 6
+     - ``scan_in[1:6]``, ``scan_out[1:6]``
+     - ``core_clk``
+     - 1,458 each
+     - true
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 67
+     - inverted
+
+In ``func`` the tester holds ``scan_en`` and ``test_mode`` low.

@@ -160,5 +160,6 @@ signoff: $(FINAL_GDS) $(LAYOUT_PNG) views
 	$(MAKE) --no-print-directory scan-check CHECK_DB=$(FINAL_DIR)/enfield_dls.odb || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory array-check || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF) || status=1; \
 	exit $$status
