@@ -172,3 +172,43 @@ Each was settled in the specification and has a test.
      - Subbands are ranked once per pass by candidate 1's metric. Ties go
        to the lower subband.
      - ``case=directed``; model tests
+
+3 Closure findings
+==================
+
+Two findings came up while the hand-off views and the row of four copies
+were checked. Each was shown with a failing input, and the layout or its
+views were changed.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - A parent reads the SS timing model and bounds ``core_rst_n`` by a
+       maximum delay without clock latency, as the block does. The
+       model's setup arc already takes off the 151.8 ps of internal clock
+       latency to the reset synchronizer, so the parent passes a reset
+       wire up to 152 ps longer than the block's bound (56 ps for
+       ``ring_rst_n``).
+     - high
+     - The timing models carry no arc on either reset pin. The
+       integration notes give each pin's budget at SS, TT and FF in the
+       block's own form.
+     - ``make views-check``, which fails with 12 problems on the models
+       of R07 (R09)
+   * - C-2
+     - Four copies abut, and a chip grid on M9 at the strap pitch, set
+       from the west copy, lies 1.75, 0.50 and 1.25 um off the straps of
+       the other three, 0.25 um from a strap of the other net on the
+       second copy.
+     - medium
+     - The M9 pitch is 4.05 um, which divides the die width 45 times,
+       and the gap across a seam equals the spacing inside a copy.
+     - ``make array-check``, which fails on the R07 layout and on a row
+       with one copy moved by one site (R10)
