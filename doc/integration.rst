@@ -227,9 +227,13 @@ pitch of 4.05 um from the row's west edge therefore lands on every strap
 of every copy.
 
 The static IR drop limit is 2.5% per rail, counted from the chip's bumps,
-and the drops of the chip grid and the macro add. The macro's own drop
-from its M9 straps to the cells is given in section 7 of the README's
-targets table, and the rest of the 2.5% is the chip grid's share.
+and the drops of the chip grid and the macro add. The macro's own drop,
+from ideal supplies on its M9 straps to the cells on the workload at TT,
+is 1.08% on ``VDD`` and on ``VSS`` (7.6 mV at 0.70 V). The chip grid may
+therefore add at most 1.42% (9.9 mV) from its bumps to the macro's
+straps on each rail. The macro's drop takes each SRAM's power from its
+Liberty view, about 2.8 mW an instance, which is above the SRAM loads of
+the specification.
 
 7 Scan
 ======

@@ -634,7 +634,7 @@ The targets of the specification are summarized below.
 The lane count was chosen from the first synthesis as the one that comes
 nearer 50,000 placed cells. At 6 lanes the trial placed 34,570 cells and
 at 9 lanes 39,689, before the clock tree and hold repair (R01). ``LANES``
-is therefore 9. The routed macro has 43,529 placed cells (R07), which is
+is therefore 9. The routed macro has 43,669 placed cells (R10), which is
 the corrected planned size. No function was added or removed to reach a
 size.
 
@@ -691,8 +691,8 @@ were not counted. The top was estimated with the SRAM read registers,
 which synthesis places in the units that use them.
 
 The plan expected scan, the clock tree and repair to add about 12,000
-cells to the synthesized netlist. They added 4,043 (39,486 synthesized,
-43,529 routed, R07). Scan flops replace the plain flops one for one and
-add no cell. The routed macro has 3,352 hold buffers, 483 clock buffers
-and 2,745 buffers and gates from timing and electrical repair, while
-placement's repair rebuilt or removed about 2,500 synthesized cells.
+cells to the synthesized netlist. They added 3,975 (39,694 synthesized,
+43,669 routed, R10). Scan flops replace the plain flops one for one and
+add no cell. The routed macro has 3,376 hold buffers, 500 clock buffers
+and 2,901 buffers and gates from timing and electrical repair, while
+repair rebuilt or removed about 2,800 synthesized cells.

@@ -117,3 +117,43 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,228
      - r07_final_commit
+   * - R08, lane tiles in a band
+     - 8c124ba
+     - placement
+     - +4.0
+     - 0
+     - +25.7
+     - not routed
+     - not routed
+     - 6,926
+     - r08_lane_region
+   * - R08, no region
+     - 8c124ba
+     - placement
+     - +67.1
+     - 0
+     - +26.7
+     - not routed
+     - not routed
+     - 6,951
+     - r08_lane_region
+   * - R09, reset pins in the views
+     - 8c124ba
+     - views check on the R07 layout
+     - +56.2
+     - 0
+     - +10.3
+     - 0 (7 edges in reserve)
+     - 0
+     - 7,228
+     - r09_reset_pins
+   * - R10, M9 pitch 4.05 um
+     - 79e2f4a
+     - sign-off, whole
+     - +74.5
+     - 0
+     - +11.5
+     - 0 (1 edge in reserve)
+     - 0
+     - 7,252
+     - r10_strap_pitch

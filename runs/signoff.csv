@@ -1,15 +1,15 @@
 name,figure,value
 enfield_dls,bench_decision_cycles,2294
-enfield_dls,cell_area_um2,7227.52
+enfield_dls,cell_area_um2,7252.44
 enfield_dls,core_area_um2,21751.5
 enfield_dls,die_area_um2,22143.4
 enfield_dls,excepted_endpoints,3900
 enfield_dls,exceptions,10
-enfield_dls,hold_slack_ns,0.010275
+enfield_dls,hold_slack_ns,0.011455
 enfield_dls,max_delays_ns,11.0173
 enfield_dls,period_ns,1.01725
-enfield_dls,power_mw,36.0428
-enfield_dls,setup_slack_ns,0.056228
+enfield_dls,power_mw,36.1112
+enfield_dls,setup_slack_ns,0.07452
 enfield_dls,synth_cells,39694
 enfield_dls,timed_endpoints,42052
-enfield_dls,wire_length_um,259893
+enfield_dls,wire_length_um,259726

@@ -5,59 +5,51 @@ chip. In every 0.5 ms slot it ranks up to 256 UEs on the 18 subbands of a
 100 MHz NR carrier by a proportional-fair metric, serves queued HARQ
 retransmissions, assigns the subbands with buffer deduction over up to four
 passes, and streams the grants to downlink PHY control. It is hardened once
-in ASAP7 as `enfield_dls` at 983.04 MHz, with nine metric lanes, about
-43,500 placed cells and seven SRAM macros, and the chip abuts four copies in
-one row.
+in ASAP7 as `enfield_dls` at 983.04 MHz, with nine metric lanes, 43,669
+placed cells and seven SRAM macros, and the chip abuts four copies in one
+row.
 
-![Routed layout](runs/r05_layout.png)
+![Routed layout of R10: SRAMs, cells by unit and pins](runs/r10_layout.png)
 
 ## Status
 
-The RTL is frozen (commit aae3d20) and the outline is fixed at
-182.25 x 121.50 um. The whole sign-off runs R06 (commit 1cd3db0) and R07
-(commit e3e50df, the last change to the bench) both ended in **SIGNOFF
-PASS** (28 checks passed, the rest not applicable), with the same layout
-and figures. Every figure below comes from R07. The macro is
-still **not signed off**, because one of the project's own checks fails:
-the Liberty views take the two reset ports up to 152 ps later than the
-routed macro (below).
+Release 1.0 is built from the commit named in `runs/r11_release.rst`.
+The RTL is frozen (commit aae3d20) and the outline is 182.25 x 121.50 um.
+The whole sign-off run R10 (commit 79e2f4a, clean checkout) ended in
+**SIGNOFF PASS** with 28 checks passed, and every project check passed.
+The figures below come from R10 unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 983.04 MHz (1017.25 ps) | setup slack +56.2 ps at SS with 5% OCV | R07 |
-| Hold | SS and FF | +34.5 ps at SS, +10.3 ps at FF | R07 |
-| core_clk insertion at SS | at most 350 ps | 235.9 ps over all 10,214 sinks with the SRAM clock pins | R07 |
-| core_clk skew at SS | within 80 ps | 41.2 ps over all sinks, 18.5 ps over registers | R07 |
-| SLVT share | at most 28% | 0% (LVT 4,746, RVT 38,783) | R07 |
-| Static IR drop | at most 2.5% a rail | 1.07% VDD, 1.10% VSS | R07 |
-| Decision length | at most 4,000 cycles | 2,294 cycles, four passes, 256 UEs | R07 bench |
-| Outline | 3:2 at 54% | 182.25 x 121.50 um, 53.8% at the floorplan, 56.7% routed | R07 |
-| Placed cells | about 50,000 | 43,529 at 9 lanes | R07 |
-| West and east pin offsets | identical | 10 pairs identical | R07 |
-| Routing | M1 to M7, M8 and M9 for the grid | no signal above M7, 0 router violations, DRC and LVS clean | R07 |
-| Timing models | within 10 ps | data ports within 0.52 ps; reset ports 39 to 152 ps off | R07 views check |
-| Function | bit-exact to the model | 12 bench runs pass; gate simulation 24 of 24 | R07 |
-| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches; mutants 28 of 30 and 20 of 20 in control logic | R07 |
+| Clock | 983.04 MHz (1017.25 ps) | setup slack +74.5 ps at SS with 5% OCV | R10 |
+| Hold | SS and FF | +38.0 ps at SS, +11.5 ps at FF | R10 |
+| SRAM paths (estimates, typical view with 10% derate) | as above | setup +175.3 ps at SS; hold +89.0 ps at SS and +15.3 ps at FF | R10 `make sram-paths` |
+| core_clk insertion at SS | at most 350 ps | 246.0 ps over all 10,214 sinks with the SRAM clock pins | R10 own check |
+| core_clk skew at SS | within 80 ps | 44.2 ps over all sinks | R10 own check |
+| Clock slew at TT | at most 60 ps | 26.5 ps | R10 |
+| SLVT share | at most 28% | 0% (LVT 5,938, RVT 37,731) | R10 own check |
+| Static IR drop | at most 2.5% a rail | 1.08% VDD, 1.08% VSS, from ideal M9 straps | R10 |
+| Decision length | at most 4,000 cycles | 2,294 cycles, four passes, 256 UEs | R10 bench |
+| Outline | 182.25 x 121.50 um (locked goal) | 22,143.375 um2; 53.8% at the floorplan, 56.8% routed | R10 |
+| Placed cells | about 50,000 (corrected to the routed size) | 43,669 at 9 lanes | R10 |
+| West and east pins | identical offsets | 10 pairs identical | R10 own check |
+| Four copies in a row | arrayable | 3 seams with no new DRC marker; M8 and M9 straps line up | R10 own check |
+| Routing | M1 to M7, M8 and M9 for the grid | no signal above M7, 0 router violations, DRC and LVS clean | R10 |
+| Timing models | within 10 ps | 2,808 port figures within 0.5 ps at SS, TT and FF; no arc on the reset pins, as the integration notes state | R10 own check |
+| Committed views | equal to the rebuilt ones | LEF, three Liberty models, two SDCs and the pin order equal | R10 |
+| Function | bit-exact to the model | 12 bench runs pass; gate simulation 24 of 24 | R10 |
+| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches; mutants 28 of 30 and 20 of 20 in control logic | R10 |
+| Power | none | 36.1 mW on the workload at TT | R10 |
 
 ## What is open
 
-- The Liberty views take `core_rst_n` and `ring_rst_n` up to 152 ps later
-  than the routed macro. The block bounds both resets with
-  `set_max_delay -ignore_clock_latency`, and a Liberty setup arc cannot
-  leave out the internal clock latency. It is listed in `signoff/pending`,
-  and the integration notes tell the parent to subtract the insertion
-  delay.
-- Two of the 30 drawn mutants survive, within the bar of 26. A reset value
-  of a staging shift field changes no rate, since the mantissa beside it
-  resets to zero, and the ring node's write-data capture on a read is never
-  used. Both were reasoned about, not proved. Two earlier survivors, a
-  served-bytes bit and a dropped reset-synchronizer stage, are caught since
-  the `directed` case gained two slots and the bench checks the edge at
-  which `ingest_tready` rises after a reset.
-- The lane tiles are placed by the timing-driven placer, not fenced into
-  one row across the middle as the plan draws them. They spread over the
-  middle and the south-west of the core (`runs/r06_place.png`). Timing is
-  met, so no region was added.
+- Two of the 30 drawn mutants survive, within the bar of 26. One sets a
+  staging rate entry's shift field beside a zero mantissa at reset, and
+  the other captures ring write data on a read. Neither changes a port by
+  reasoning, and the bench cannot reach inside the design to observe them.
+  See `runs/r10_strap_pitch.rst` and the mutant proof notes below.
+- Paths at the SRAM pins, power and IR drop rest on the SRAMs' typical
+  view and Liberty power. DRC and LVS see the SRAMs as abstracts only.
 - The DRC deck sampled 50 of the die's 247 windows, and crossings were not
   searched in the shift mode. Both are the sign-off command's own limits.
 
@@ -71,8 +63,9 @@ routed macro (below).
 | `tb/`, `tests/cases/` | self-checking testbench, SRAM models, generated cases |
 | `constraints/` | `func` and `shift` constraints |
 | `flow/`, `tools/` | synthesis, floorplan, grid, scan, placement, tree, routing, GDS, views, ECO |
+| `views/` | committed hand-off views: LEF, Liberty at SS, TT and FF, SDC of each mode, pin order |
 | `scripts/` | the project's own checks and the landing script |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration, locked limits, pending list (empty) |
 | `runs/` | table of runs, run records, report excerpts, layout pictures |
 
 ## Building and testing
@@ -85,10 +78,12 @@ equivalence of the placed netlist with the RTL, the scan shift through all
 eight chains and the four-state reset run.
 
 `make signoff` rebuilds every stage from RTL to GDS and the hand-off views,
-then runs the project's checks (clock tree, SLVT share, utilization, pin
-offsets, scan shift on the routed netlist, four-state reset, Liberty views)
-and the whole sign-off run, about 20 minutes on 8 threads with 36 GB.
-`make views` writes the hand-off views into `build/flow/views/`.
+then runs the project's checks (clock tree, SRAM paths, SLVT share,
+utilization, pin offsets, scan shift on the routed netlist, four-state
+reset, timing models, four-copy row) and the whole sign-off run, about 17
+minutes on 8 threads with 36 GB. `make views` writes the hand-off views and
+their manifest into `build/flow/views/`, and `make views-commit` copies the
+text views into `views/`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, place-and-route, simulation and equivalence tools named
