@@ -18,3 +18,4 @@ include scripts/checks.mk
 
 include flow/backend.mk
 include scripts/array.mk
+include scripts/mutant_proof/proof.mk

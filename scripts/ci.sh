@@ -38,6 +38,9 @@ step model python3 -m pytest -q model
 step function signoff run signoff/enfield_dls.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci
 
+# Proofs that the two surviving mutants change no output
+step mutant-proof make mutant-proof
+
 # Flow through global placement, with its own checks
 step place make place THREADS="$threads"
 step placed make check-placed THREADS="$threads"
