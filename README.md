@@ -13,9 +13,10 @@ row.
 
 ## Status
 
-Release 1.0 is built from the commit named in `runs/r11_release.rst`.
-The RTL is frozen (commit aae3d20) and the outline is 182.25 x 121.50 um.
-The whole sign-off run R10 (commit 79e2f4a, clean checkout) ended in
+This is release 1.0 of the macro. Its release run, on a clean checkout,
+and the commit it ran on are recorded in `runs/r12_release.rst`. The RTL
+is frozen (commit aae3d20) and the outline is 182.25 x 121.50 um. The
+whole sign-off run R10 (commit 79e2f4a, clean checkout) ended in
 **SIGNOFF PASS** with 28 checks passed, and every project check passed.
 The figures below come from R10 unless the row says otherwise.
 
@@ -38,16 +39,17 @@ The figures below come from R10 unless the row says otherwise.
 | Timing models | within 10 ps | 2,808 port figures within 0.5 ps at SS, TT and FF; no arc on the reset pins, as the integration notes state | R10 own check |
 | Committed views | equal to the rebuilt ones | LEF, three Liberty models, two SDCs and the pin order equal | R10 |
 | Function | bit-exact to the model | 12 bench runs pass; gate simulation 24 of 24 | R10 |
-| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches; mutants 28 of 30 and 20 of 20 in control logic | R10 |
+| Coverage and mutants | 90% lines and branches | 100% lines, 99.4% branches; mutants 28 of 30 and 20 of 20 in control logic; both survivors proved equal | R10, R11 |
 | Power | none | 36.1 mW on the workload at TT | R10 |
 
 ## What is open
 
-- Two of the 30 drawn mutants survive, within the bar of 26. One sets a
-  staging rate entry's shift field beside a zero mantissa at reset, and
-  the other captures ring write data on a read. Neither changes a port by
-  reasoning, and the bench cannot reach inside the design to observe them.
-  See `runs/r10_strap_pitch.rst` and the mutant proof notes below.
+- Two of the 30 drawn mutants survive the sign-off mutant check, within
+  its bar of 26. `make mutant-proof` proves both equal to the original
+  design over the reachable states (R11). The proof of the ring node's
+  write-data capture holds in the functional mode only (`scan_en` low,
+  `ring_clk` at most half of `core_clk`), so that mutant is a weakness of
+  the bench in the shift mode.
 - Paths at the SRAM pins, power and IR drop rest on the SRAMs' typical
   view and Liberty power. DRC and LVS see the SRAMs as abstracts only.
 - The DRC deck sampled 50 of the die's 247 windows, and crossings were not
@@ -72,7 +74,7 @@ The figures below come from R10 unless the row says otherwise.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 tests, the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through placement with its checks (`check-placed`,
+checks, the proofs of the two surviving mutants, the flow through placement with its checks (`check-placed`,
 `check-floorplan`), `signoff run --early` on the placed design, the
 equivalence of the placed netlist with the RTL, the scan shift through all
 eight chains and the four-state reset run.
