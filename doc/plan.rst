@@ -532,7 +532,8 @@ the synthesized and scan-inserted area.
 - Signals route on M1 to M7. The grid is M1 and M2 rails with via stacks
   to an M8 and M9 mesh, whose M9 straps are the supply pins. SRAM supply
   pins on M4 are strapped into it. The static drop is at most 2.5% per
-  rail with the SRAM loads of section 9.
+  rail with the SRAM loads of section 9. The M9 pitch of 4.05 um divides
+  the die width, so the straps of abutted copies lie on one pattern.
 - ``core_clk`` enters at the middle of the north edge. The tree is built
   with a wire model of the clock layers, SRAM clock pins hang on the
   register tree, and insertion is at most 350 ps at SS with skew within
