@@ -157,3 +157,23 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,252
      - r10_strap_pitch
+   * - R11, mutant proofs
+     - 67f0fd2
+     - RTL proofs
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     - r11_mutant_proofs
+   * - R12, release 1.0
+     - f0ab8fc
+     - sign-off, whole, and release
+     - +74.5
+     - 0
+     - +11.5
+     - 0 (1 edge in reserve)
+     - 0
+     - 7,252
+     - r12_release

@@ -13,12 +13,14 @@ row.
 
 ## Status
 
-This is release 1.0 of the macro. Its release run, on a clean checkout,
-and the commit it ran on are recorded in `runs/r12_release.rst`. The RTL
-is frozen (commit aae3d20) and the outline is 182.25 x 121.50 um. The
-whole sign-off run R10 (commit 79e2f4a, clean checkout) ended in
-**SIGNOFF PASS** with 28 checks passed, and every project check passed.
-The figures below come from R10 unless the row says otherwise.
+**Release 1.0 is commit f0ab8fc, and the macro is signed off.** From a
+clean checkout of that commit with an empty build folder, `make signoff`
+and `signoff run signoff/enfield_dls.toml --release` both ended in
+**SIGNOFF PASS** with 30 checks passed and nothing open, and every project
+check passed (R12, `runs/r12_release.rst`). The RTL is frozen (commit
+aae3d20) and the outline is 182.25 x 121.50 um. R12 rebuilt the layout of
+R10 file for file, so the figures below, from R10 unless the row says
+otherwise, are those of the release.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
