@@ -399,6 +399,13 @@ zero and ignore writes.
      - RO
      - 0
      - entries in the retransmission queue, 0 to 64
+   * - 0x09
+     - ``AVG_SHIFT``
+     - RW
+     - 6
+     - bits 3:0 hold the averaging window shift ``k`` of the throughput
+       update; bits 15:4 read zero. A write whose whole 16-bit value is 4
+       to 10 sets ``k``; any other write is ignored. Release 1.1 only
    * - 0x10 to 0x1F
      - ``RATE[0]`` to ``RATE[15]``
      - RW
@@ -454,6 +461,15 @@ or resource.
    * - Commit write in the cycle of a table load
      - The load takes the table as it stands and the commit stays pending
        for the next accepted strobe.
+   * - ``AVG_SHIFT`` write during a decision
+     - The update sweep after that decision uses the new ``k``.
+   * - ``AVG_SHIFT`` write that takes effect at the edge that starts the
+       update sweep
+     - The sweep uses the old ``k``; the new one applies from the next
+       sweep.
+   * - ``AVG_SHIFT`` write during an update sweep
+     - The running sweep keeps its ``k`` for every UE; the new one applies
+       from the next sweep.
    * - Ring read or write while the handshake is busy
      - Marked busy, not served; the pending access goes on.
    * - Collect before the read data is back

@@ -230,9 +230,23 @@ shadow throughput word as follows.
 - If a report with the reset flag has been received for ``u`` since the
   last swap (the reset-pending map), the shadow word keeps the initial
   throughput that the report wrote.
-- Otherwise bits 31:0 become ``min(2^32 - 1, T - (T >> 6) + 4 x S)``,
-  where ``T`` is the active word's throughput and ``S`` the bytes granted
-  to ``u`` in this decision by new grants (0 if none).
+- Otherwise bits 31:0 become
+  ``min(2^32 - 1, T - (T >> k) + ((256 x S) >> k))``, truncated, where
+  ``T`` is the active word's throughput, ``S`` the bytes granted to ``u``
+  in this decision by new grants (0 if none) and ``k`` the window shift.
+
+The window shift ``k`` is the value of the ``AVG_SHIFT`` register (4 to
+10, 6 after a core reset) at the ``core_clk`` edge that starts the sweep,
+which is the edge at which the end-of-slot beat is queued. Every UE of one
+sweep is updated with that one ``k``. A register write that takes effect
+at the same edge is used from the next sweep. At ``k`` = 6 the update is
+exactly ``T - (T >> 6) + 4 x S``, the average of release 1.0, which has no
+``AVG_SHIFT`` register.
+
+The sum never saturates in use. ``S`` is at most 279,552 bytes (18
+subbands at rate 0xFFFF), while the sum reaches ``2^32`` at any ``k``
+only for ``S`` of at least ``2^24``, whatever ``T``. The limit at
+``2^32 - 1`` is kept for words outside that range.
 
 The weight field of the shadow word is kept. A report writes the shadow
 word through the same read-modify-write port: with the reset flag it sets
