@@ -36,9 +36,14 @@ REG_OVERRUNS        = 0x04
 REG_RTX_DROPS       = 0x05
 REG_DECISION_CYCLES = 0x06
 REG_RTX_LEVEL       = 0x07
+REG_AVG_SHIFT       = 0x09
 REG_RATE            = 0x10
 
 ID_VALUE      = 0xD15C
+
+SHIFT_RESET   = 6
+SHIFT_MIN     = 4
+SHIFT_MAX     = 10
 
 RECIP = [((1 << 22) - 1) // (64 + index) for index in range(64)]
 
@@ -80,8 +85,8 @@ def grant_estimate(rate, subband):
     return (rate * prbs + 63) // 64
 
 
-def ewma(throughput, served):
-    return min(MASK32, throughput - (throughput >> 6) + 4 * served)
+def ewma(throughput, served, shift=SHIFT_RESET):
+    return min(MASK32, throughput - (throughput >> shift) + ((served << 8) >> shift))
 
 
 # ----------------------------------------------------------------------------
@@ -196,7 +201,9 @@ class DlsModel:
         self.rtx_drops = 0
         self.hold = False
         self.held = []
+        self.avg_shift = SHIFT_RESET
         self.sweep_job = None
+        self.sweep_shift = None
         self.trace = None
 
     @property
@@ -262,6 +269,7 @@ class DlsModel:
             return []
 
         # The sweep of the last decision has always ended when a strobe is accepted
+        assert not self.sweep_due, "strobe with an update sweep that was never started"
         self.run_sweep()
         self.slots = (self.slots + 1) & MASK16
 
@@ -350,6 +358,7 @@ class DlsModel:
         trace.served = {ue: value[1] for ue, value in served.items()}
         trace.beats = stream
         self.sweep_job = (self.active, trace.served)
+        self.sweep_shift = None
         return stream
 
     @staticmethod
@@ -376,17 +385,35 @@ class DlsModel:
     # Update sweep
     # ------------------------------------------------------------------------
 
+    @property
+    def sweep_due(self):
+        return self.sweep_job is not None and self.sweep_shift is None
+
+    def start_sweep(self, shift=None):
+        """Latch k for the sweep of the last decision and return it.
+
+        The caller marks the edge that queues the end-of-slot beat. The sweep
+        itself runs later, at the next strobe or run_sweep(). A given `shift`
+        replaces the register value, to show that a case depends on it.
+        """
+        assert self.sweep_due, "no update sweep waiting to start"
+        self.sweep_shift = self.avg_shift if shift is None else shift
+        return self.sweep_shift
+
     def run_sweep(self):
         """Finish the update sweep of the last decision, if one is due."""
         if self.sweep_job is None:
             return
+        assert self.sweep_shift is not None, "update sweep run before it was started"
         active, served = self.sweep_job
+        shift = self.sweep_shift
         self.sweep_job = None
+        self.sweep_shift = None
         shadow = 1 - active
         for ue in range(UES):
             if ue in self.reset_pending:
                 continue
-            value = ewma(self.throughput[active][ue] & MASK32, served.get(ue, 0))
+            value = ewma(self.throughput[active][ue] & MASK32, served.get(ue, 0), shift)
             self.throughput[shadow][ue] = (self.throughput[shadow][ue] & ~MASK32) | value
 
     def throughput_word(self, ue, shadow=False):
@@ -400,6 +427,9 @@ class DlsModel:
         value &= MASK16
         if address == REG_COMMIT:
             self.commit_pending = True
+        elif address == REG_AVG_SHIFT:
+            if SHIFT_MIN <= value <= SHIFT_MAX:
+                self.avg_shift = value
         elif REG_RATE <= address < REG_RATE + CQI_VALUES:
             self.staging[address - REG_RATE] = value
             self.commit_pending = False
@@ -420,6 +450,8 @@ class DlsModel:
             return None
         if address == REG_RTX_LEVEL:
             return len(self.queue)
+        if address == REG_AVG_SHIFT:
+            return self.avg_shift
         if REG_RATE <= address < REG_RATE + CQI_VALUES:
             return self.staging[address - REG_RATE]
         return 0

@@ -7,6 +7,7 @@
 import argparse
 import random
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -14,9 +15,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from dls_model import (  # noqa: E402
     DlsModel, SUBBANDS, UES, QUEUE_DEPTH, MASK16, MASK32,
     REG_ID, REG_COMMIT, REG_STATUS, REG_SLOTS, REG_OVERRUNS, REG_RTX_DROPS,
-    REG_DECISION_CYCLES, REG_RTX_LEVEL, REG_RATE,
-    report_record, rtx_record, metric, reciprocal, ewma,
-    decode_beat,
+    REG_DECISION_CYCLES, REG_RTX_LEVEL, REG_AVG_SHIFT, REG_RATE, SHIFT_RESET,
+    report_record, rtx_record, metric, reciprocal, ewma, grant_estimate,
+    decode_beat, MASK24,
 )
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -39,13 +40,86 @@ OP_RING_WRITE     = 0x06
 OP_RING_READ      = 0x07
 OP_OVERRUN_STROBE = 0x08
 OP_TREADY         = 0x09
+OP_CORE_RESET     = 0x0A
 
 SETTLE_CYCLES = 1200
 STROBE_CYCLES = 4
 
 # Registers that hold still while a decision or sweep runs
-STEADY_REGISTERS = {REG_ID, REG_COMMIT, REG_SLOTS, REG_OVERRUNS} | set(
+STEADY_REGISTERS = {REG_ID, REG_COMMIT, REG_SLOTS, REG_OVERRUNS, REG_AVG_SHIFT} | set(
     range(REG_RATE, REG_RATE + 16))
+
+# Every k that a faulty AVG_SHIFT could hold, for the dependence check
+SHIFT_VALUES = range(16)
+
+# ----------------------------------------------------------------------------
+# Bench timing estimate
+# ----------------------------------------------------------------------------
+
+CORE_PERIOD_NS   = 1.01725
+RING_CYCLES      = 20.0 / CORE_PERIOD_NS
+RING_SPACING     = 12
+PACKET_CYCLES    = 6 * RING_CYCLES
+PASS_CYCLES      = 512 + 8 + 18 + 4
+SWAP_CYCLES      = 6
+RESET_CYCLES     = 100.0 / CORE_PERIOD_NS + 261
+END_CYCLES       = 1200
+
+
+def decision_cycles(trace, fastest=False):
+    """Decision length from the strobe edge to the end-of-slot beat."""
+    assigned = sum(len(record.assigned) for record in trace.passes)
+    if fastest:
+        return 2 + len(trace.passes) * PASS_CYCLES + 2
+    return SWAP_CYCLES + len(trace.passes) * PASS_CYCLES + 5 * assigned + 2
+
+
+class Clock:
+    """Core-cycle estimate of a script as the testbench runs it."""
+
+    def __init__(self):
+        self.now = 0.0
+        self.header = -1e9
+        self.busy_until = 0.0
+
+    def packet(self, spaced):
+        # Reads and writes wait the ring spacing after the last read or write
+        start = self.now + RING_CYCLES
+        if spaced:
+            start = max(start, self.header + RING_SPACING * RING_CYCLES)
+        self.now = start + PACKET_CYCLES - RING_CYCLES
+        return start
+
+    def write(self):
+        self.header = self.packet(True)
+
+    def read(self):
+        self.header = self.packet(True)
+        self.packet(True)
+
+    def step(self, op, arg, trace=None):
+        if op == OP_INGEST:
+            self.now += 1
+        elif op == OP_STROBE:
+            self.now += max(1, arg & 0xFF) + 1
+            self.busy_until = self.now + decision_cycles(trace)
+        elif op == OP_WAIT_GRANTS:
+            self.now = max(self.now, self.busy_until)
+        elif op == OP_WAIT:
+            self.now += arg
+        elif op == OP_RING_WRITE:
+            self.write()
+        elif op == OP_RING_READ:
+            self.read()
+        elif op == OP_OVERRUN_STROBE:
+            self.now += 2
+        elif op == OP_CORE_RESET:
+            self.now = max(self.now, self.busy_until) + RESET_CYCLES
+        elif op == OP_END:
+            self.now = max(self.now, self.busy_until) + END_CYCLES
+            for _ in range(3):
+                self.read()
+
 
 # ----------------------------------------------------------------------------
 # Rate tables
@@ -88,20 +162,52 @@ def only(subband, cqi):
 # Script writer
 # ----------------------------------------------------------------------------
 
+class Diverged(Exception):
+    """A trial run with a forced k gave other grant beats than the case."""
+
+
+@dataclass
+class Sweep:
+    number:   int
+    shift:    int
+    flagged:  bool
+    decision: int
+    observed: bool = False
+
+
 class Script:
     """Bench script built in step with the model."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, shifts=None, reference=None):
         self.name = name
         self.random = random.Random(seed)
         self.model = DlsModel()
         self.words = []
         self.running = False
+        self.waited = False
         self.decisions = []
+
+        # Sweeps flagged when k is not 6 or was written or reset since the last one
+        self.sweeps = []
+        self.shift_touched = False
+        self.shifts = shifts or {}
+        self.reference = reference
+        self.clock = Clock()
+        self.strobe_time = None
+
+    @property
+    def trial(self):
+        return self.reference is not None
+
+    def require(self, condition, message=""):
+        # A trial run stops at its first changed beat, so its own checks are skipped.
+        if not self.trial:
+            assert condition, f"{self.name}: {message}"
 
     def emit(self, op, arg=0, data=0):
         assert 0 <= arg < (1 << 24) and 0 <= data < (1 << 128)
         self.words.append((op << 152) | (arg << 128) | data)
+        self.clock.step(op, arg, self.model.trace if op == OP_STROBE else None)
 
     # stream ports
 
@@ -116,32 +222,69 @@ class Script:
     def rtx(self, ue, subband, harq, size, last=False):
         self.ingest(rtx_record(ue, subband, harq, size), last)
 
+    def start_sweep(self):
+        if not self.model.sweep_due:
+            return
+        number = len(self.sweeps)
+        shift = self.model.start_sweep(self.shifts.get(number))
+        flagged = shift != SHIFT_RESET or self.shift_touched
+        self.sweeps.append(Sweep(number, shift, flagged, len(self.decisions) - 1))
+        self.shift_touched = False
+
+    def wait_grants(self):
+        """End-of-slot beat seen: the sweep has started and a write now goes to the next one."""
+        assert self.running and not self.waited
+        self.emit(OP_WAIT_GRANTS)
+        self.start_sweep()
+        self.waited = True
+
     def settle(self):
         if self.running:
-            self.emit(OP_WAIT_GRANTS)
+            if not self.waited:
+                self.emit(OP_WAIT_GRANTS)
+            self.start_sweep()
             self.emit(OP_WAIT, SETTLE_CYCLES)
             self.running = False
+            self.waited = False
 
     def strobe(self, cycles=STROBE_CYCLES):
         self.settle()
+        for sweep in self.sweeps:
+            sweep.observed = True
         beats = self.model.strobe()
+        if self.trial:
+            index = len(self.decisions)
+            if index >= len(self.reference) or beats != self.reference[index]:
+                raise Diverged(index)
         for word, last in beats:
             self.emit(OP_EXPECT, int(last), word)
         self.emit(OP_STROBE, cycles)
+        self.strobe_time = self.clock.now
 
         # A record accepted on the swap edge itself has no defined slot, so
         # short strobes are followed by a few idle cycles before any ingest.
         if cycles < STROBE_CYCLES:
             self.emit(OP_WAIT, STROBE_CYCLES)
         self.running = True
+        self.waited = False
         self.decisions.append(self.model.trace)
         return [decode_beat(word) for word, _ in beats]
 
     def overrun(self):
         assert self.running, "an overrun strobe must meet a running sweep"
         self.emit(OP_WAIT_GRANTS)
+        self.start_sweep()
         self.model.strobe(overrun=True)
         self.emit(OP_OVERRUN_STROBE)
+
+    def core_reset(self):
+        """Core reset after the expected beats; a sweep still running is cut off."""
+        self.emit(OP_CORE_RESET)
+        self.start_sweep()
+        self.model.reset()
+        self.running = False
+        self.waited = False
+        self.shift_touched = True
 
     def tready(self, probability=None):
         if probability is None:
@@ -152,11 +295,26 @@ class Script:
     # register ring
 
     def write(self, address, value, hop=0):
+        self.emit(OP_RING_WRITE, (hop << 8) | address, value & MASK16)
+        if hop == 0 and address == REG_AVG_SHIFT:
+            self.place_shift_write()
         if hop == 0:
             self.model.write_register(address, value)
-        self.emit(OP_RING_WRITE, (hop << 8) | address, value & MASK16)
 
-    def read(self, address, value=None, mask=MASK16):
+    def place_shift_write(self):
+        # A write during a decision must land well before the end-of-slot
+        # beat, with margin for a faster core clock, or its sweep is unknown.
+        self.shift_touched = True
+        if self.running and self.model.sweep_due:
+            landed = self.clock.header + PACKET_CYCLES - self.strobe_time
+            shortest = decision_cycles(self.model.trace, fastest=True)
+            self.require(2 * landed < shortest,
+                         f"AVG_SHIFT write {landed:.0f} cycles into a decision of {shortest}")
+
+    def read(self, address, value=None, mask=MASK16, hop=0):
+        if hop:
+            self.emit(OP_RING_READ, (hop << 8) | address)
+            return
         if value is None:
             assert address in STEADY_REGISTERS or not self.running, \
                 "register read while the block is busy"
@@ -730,6 +888,207 @@ def build_backpressure():
 
 
 # ----------------------------------------------------------------------------
+# Release 1.1: averaging window
+# ----------------------------------------------------------------------------
+
+TOP_CQI  = 15
+TOP_RATE = 0xFFFF
+PEAK_SERVED = 17 * grant_estimate(TOP_RATE, 0) + grant_estimate(TOP_RATE, SUBBANDS - 1)
+
+
+def step_bits(throughput):
+    """Bits below the six index bits of the reciprocal."""
+    return max(0, throughput.bit_length() - 7)
+
+
+def tie_rival(throughput, weight):
+    """(initial, weight) of a reset UE whose metric equals that of `throughput`."""
+    bits = step_bits(throughput)
+    bottom = (throughput >> bits) << bits
+    lift = max(0, 8 - ((bottom & -bottom).bit_length() - 1))
+    initial = (bottom << lift) >> 8
+    assert initial < (1 << 15) and weight + lift < 16
+    rival = ((weight + lift) << 32) | (initial << 8)
+    assert metric(rival, TOP_RATE) == metric((weight << 32) | throughput, TOP_RATE)
+    return initial, weight + lift
+
+
+def on_edge(throughput, shift, top):
+    """True on the lowest value of a reciprocal step, or the highest one reachable."""
+    mask = (1 << step_bits(throughput)) - 1
+    if not top:
+        return throughput & mask == 0
+    grain = 1 << max(0, 8 - shift)
+    return grain <= mask and (throughput + grain) & mask == 0
+
+
+@dataclass
+class Probe:
+    """UE `ue` gets `served` bytes from a reset, then meets two rivals of its metric.
+
+    Rival ue - 1 wins the tie on the first side subband and ue wins it against
+    ue + 1 on the second, so a result one reciprocal step off either way
+    moves a grant.
+    """
+    ue:      int
+    shift:   int
+    initial: int
+    served:  int
+    weight:  int
+    grant:   int
+    sides:   tuple
+
+    @property
+    def throughput(self):
+        return ewma(self.initial << 8, self.served, self.shift)
+
+
+def make_probe(ue, shift, top, grant, sides, weight=0, first=1):
+    """Probe whose result lands on a step edge, with the grant term dominant."""
+    largest = grant_estimate(TOP_RATE, grant)
+    for initial in range(first, 1 << 15, 2):
+        for served in range(largest, largest // 2, -1):
+            if shift > 8 and served % (1 << (shift - 8)) == 0:
+                continue
+            throughput = ewma(initial << 8, served, shift)
+            if 4 * (initial << 8) <= throughput and on_edge(throughput, shift, top):
+                return Probe(ue, shift, initial, served, weight, grant, sides)
+    raise AssertionError(f"no probe for k = {shift}")
+
+
+def probe_start(script, probe):
+    script.report(probe.ue, only(probe.grant, TOP_CQI), probe.served, weight=probe.weight,
+                  reset=True, initial=probe.initial)
+
+
+def probe_meet(script, probe):
+    """Reports of the slot after the probe's sweep."""
+    initial, weight = tie_rival(probe.throughput, probe.weight)
+    first, second = probe.sides
+    script.report(probe.ue - 1, only(first, TOP_CQI), 64, weight=weight, reset=True,
+                  initial=initial)
+    script.report(probe.ue, row(**{f"s{first}": TOP_CQI, f"s{second}": TOP_CQI}), 64,
+                  weight=probe.weight)
+    script.report(probe.ue + 1, only(second, TOP_CQI), 64, weight=weight, reset=True,
+                  initial=initial)
+
+
+def probe_check(script, probe, beats):
+    """Checks of the true run once the probe has met its rivals."""
+    word = script.model.throughput_word(probe.ue)
+    script.require(word & MASK32 == probe.throughput, f"probe {probe.ue} throughput")
+    winners = {beat["subband"]: beat["ue"] for beat in beats if beat["kind"] == 0}
+    script.require(winners.get(probe.sides[0]) == probe.ue - 1
+                   and winners.get(probe.sides[1]) == probe.ue, f"probe {probe.ue} ties")
+
+
+def load_top_rate(script):
+    script.write(REG_RATE + TOP_CQI, TOP_RATE)
+    script.write(REG_COMMIT, 1)
+
+
+def probe_slot(index, shift, ue):
+    """Two probes for a sweep at `shift`, one on each edge of a step."""
+    base = (6 * index) % SUBBANDS
+    subbands = [(base + offset) % SUBBANDS for offset in range(6)]
+    return [make_probe(ue + 3 * side, shift, side == 1, subbands[side],
+                       (subbands[2 + 2 * side], subbands[3 + 2 * side]),
+                       weight=(index + side) % 3, first=1 + 2 * (index % 4))
+            for side in range(2)]
+
+
+# Sweep plan: k, where its write is placed, ignored values written after it
+SHIFT_PLAN = [
+    (4,  "idle",     []),
+    (10, "sweep",    []),
+    (5,  "decision", []),
+    (9,  "idle",     [11, 15]),
+    (8,  "sweep",    [0x0014, 0xFFF8]),
+    (7,  "decision", []),
+    (6,  "sweep",    [0x0000, 0x0003]),
+]
+
+
+def build_eco_shift(**options):
+    script = Script("eco/shift", 0x5EED0011, **options)
+    script.read(REG_AVG_SHIFT)
+    load_top_rate(script)
+
+    # Slot 1 grants one UE every subband at the top rate from 0x40000 at k = 4.
+    # The probes of sweep n > 1 are granted in slot n.
+    peak = Probe(201, 4, 0x400, PEAK_SERVED, 0, 0, (2, 3))
+    assert PEAK_SERVED == 279552 and peak.throughput == 0x480000
+    probes = [[peak]] + [probe_slot(index, shift, 10 + 6 * index)
+                         for index, (shift, _, _) in enumerate(SHIFT_PLAN) if index]
+    script.report(peak.ue, row(default=TOP_CQI), MASK24, reset=True, initial=peak.initial)
+
+    for index in range(len(SHIFT_PLAN) + 1):
+        shift, place, ignored = SHIFT_PLAN[index] if index < len(SHIFT_PLAN) else (6, None, [])
+
+        # a write after the end-of-slot beat goes to the next sweep
+        if place == "sweep":
+            script.wait_grants()
+        elif place == "idle":
+            script.settle()
+        if place in ("sweep", "idle"):
+            script.write(REG_AVG_SHIFT, shift)
+            for value in ignored:
+                script.write(REG_AVG_SHIFT, value)
+                script.read(REG_AVG_SHIFT)
+
+        beats = script.strobe()
+        if place == "decision":
+            script.write(REG_AVG_SHIFT, shift)
+        served = {probe.ue: probe.served for probe in probes[index]} if index < len(probes) else {}
+        if index:
+            for probe in probes[index - 1]:
+                probe_check(script, probe, beats)
+                served |= {probe.ue - 1: 64, probe.ue: 64}
+        script.require(script.decisions[-1].served == served, f"grants of slot {index + 1}")
+
+        # reports of the next slot
+        if index < len(probes):
+            for probe in probes[index]:
+                probe_meet(script, probe)
+        if index + 1 < len(probes):
+            for probe in probes[index + 1]:
+                probe_start(script, probe)
+
+    script.settle()
+    script.read(REG_AVG_SHIFT)
+    return script
+
+
+def build_eco_reset(**options):
+    script = Script("eco/reset", 0x5EED0012, **options)
+    script.write(REG_AVG_SHIFT, 10)
+    script.read(REG_AVG_SHIFT)
+    script.core_reset()
+    script.read(REG_AVG_SHIFT)
+
+    # writes and a read addressed to the other copies of the row
+    for hop, value in ((1, 4), (2, 9), (3, 10)):
+        script.write(REG_AVG_SHIFT, value, hop=hop)
+    script.read(REG_AVG_SHIFT, hop=1)
+    script.read(REG_AVG_SHIFT)
+
+    # two slots at the reset value
+    load_top_rate(script)
+    probes = probe_slot(1, 6, 220)
+    for probe in probes:
+        probe_start(script, probe)
+    script.strobe()
+    for probe in probes:
+        probe_meet(script, probe)
+    beats = script.strobe()
+    for probe in probes:
+        probe_check(script, probe, beats)
+    script.settle()
+    script.read(REG_SLOTS)
+    return script
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -743,11 +1102,45 @@ BUILDERS = {
     "backpressure": build_backpressure,
 }
 
+ECO_BUILDERS = {
+    "eco/shift": build_eco_shift,
+    "eco/reset": build_eco_reset,
+}
+
+BUILDERS |= ECO_BUILDERS
+
+
+def dependence(builder):
+    """Build a case, then show that a wrong k in each flagged sweep changes a later beat.
+
+    Returns the script and a list of (sweep, k) that changed nothing.
+    """
+    script = builder()
+    script.start_sweep()
+    reference = [trace.beats for trace in script.decisions]
+    missed = []
+    for sweep in script.sweeps:
+        if not sweep.flagged:
+            continue
+        if not sweep.observed:
+            missed.append((sweep.number, None))
+            continue
+        for shift in SHIFT_VALUES:
+            if shift == sweep.shift:
+                continue
+            try:
+                builder(shifts={sweep.number: shift}, reference=reference)
+            except Diverged as diverged:
+                assert diverged.args[0] > sweep.decision
+                continue
+            missed.append((sweep.number, shift))
+    return script, missed
+
 
 OP_NAMES = {OP_END: "END", OP_INGEST: "INGEST", OP_STROBE: "STROBE", OP_EXPECT: "EXPECT",
             OP_WAIT_GRANTS: "WAIT_GRANTS", OP_WAIT: "WAIT", OP_RING_WRITE: "RING_WRITE",
             OP_RING_READ: "RING_READ", OP_OVERRUN_STROBE: "OVERRUN_STROBE",
-            OP_TREADY: "TREADY"}
+            OP_TREADY: "TREADY", OP_CORE_RESET: "CORE_RESET"}
 
 
 def describe(word):
@@ -774,7 +1167,16 @@ def describe(word):
 
 
 def generate():
-    return {name: builder() for name, builder in BUILDERS.items()}
+    scripts = {}
+    for name, builder in BUILDERS.items():
+        if name not in ECO_BUILDERS:
+            scripts[name] = builder()
+            continue
+        script, missed = dependence(builder)
+        if missed:
+            raise AssertionError(f"{name}: k of sweep not seen in later grants: {missed}")
+        scripts[name] = script
+    return scripts
 
 
 def main():
@@ -799,12 +1201,15 @@ def main():
         if args.summary:
             passes = [trace.passes[-1].number for trace in script.decisions]
             grants = [len(trace.beats) - 1 for trace in script.decisions]
-            print(f"{name:13s} {len(script.words):6d} words  passes {passes}  grants {grants}")
+            clock = script.clock
+            clock.step(OP_END, 0)
+            print(f"{name:13s} {len(script.words):6d} words  about {int(clock.now):6d} cycles"
+                  f"  passes {passes}  grants {grants}")
         if args.check:
             if not path.exists() or path.read_text() != text:
                 stale.append(name)
             continue
-        args.out.mkdir(parents=True, exist_ok=True)
+        path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text(text)
 
     if stale:

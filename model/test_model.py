@@ -10,16 +10,18 @@ from pathlib import Path
 
 import pytest
 
+import gen_cases
 from dls_model import (
     DlsModel, RECIP, SUBBANDS, QUEUE_DEPTH, MASK32,
     REG_ID, REG_COMMIT, REG_STATUS, REG_SLOTS, REG_OVERRUNS, REG_RTX_DROPS,
-    REG_DECISION_CYCLES, REG_RTX_LEVEL, REG_RATE,
+    REG_DECISION_CYCLES, REG_RTX_LEVEL, REG_AVG_SHIFT, REG_RATE,
     metric, reciprocal, ewma, grant_estimate,
     report_record, rtx_record, grant_beat, end_beat, decode_beat,
 )
 
 HERE = Path(__file__).resolve().parent
 CASES = HERE.parent / "tests" / "cases"
+ECO_CASES = ["eco/shift", "eco/reset"]
 
 RATES = [0, 100, 800, 900, 1000, 1100, 4000, 0x4000,
          0x7FFF, 0x8000, 0xFFFF, 1, 2, 0x80, 0x100, 0]
@@ -210,6 +212,7 @@ def test_zero_buffer_and_unreported_are_not_eligible():
     report(model, 1, row(default=cqi(1000)), 0, reset=True, initial=1)
     body, end = grants(model.strobe())
     assert body == [] and end["passes"] == 1
+    model.start_sweep()
     body, end = grants(model.strobe())
     assert body == [] and end == {"kind": 2, "slot": 2, "grants": 0, "passes": 1}
 
@@ -337,8 +340,10 @@ def test_r2_2_requeued_entry_keeps_its_place():
     model.strobe()
     rtx(model, 15, 3, 6, 25)
     assert [entry.ue for entry in model.queue] == [11, 15]
+    model.start_sweep()
     body, _ = grants(model.strobe())
     assert body == [(1, 3, 11, 0, 336)]
+    model.start_sweep()
     body, _ = grants(model.strobe())
     assert body == [(1, 3, 15, 0, 400)]
 
@@ -362,6 +367,7 @@ def test_rtx_takes_subband_and_leaves_buffer():
     assert body == [(1, 4, 6, 0, 160)]
     assert end == {"kind": 2, "slot": 1, "grants": 1, "passes": 1}
     assert model.trace.served == {}
+    model.start_sweep()
     model.run_sweep()
     assert model.throughput_word(6, shadow=True) & MASK32 == ewma(0x1000, 0)
 
@@ -407,6 +413,7 @@ def test_tlast_holds_records_until_strobe():
     report(model, 2, only(1, cqi(1000)), 5000, reset=True, initial=0x10)
     body, _ = grants(model.strobe())
     assert [ue for _, _, ue, _, _ in body] == [1]
+    model.start_sweep()
     body, _ = grants(model.strobe())
     assert [ue for _, _, ue, _, _ in body] == [2]
 
@@ -417,6 +424,7 @@ def test_strobe_before_tlast():
     body, _ = grants(model.strobe())
     report(model, 2, only(1, cqi(1000)), 5000, reset=True, initial=0x10, last=True)
     assert [ue for _, _, ue, _, _ in body] == [1]
+    model.start_sweep()
     body, _ = grants(model.strobe())
     assert [ue for _, _, ue, _, _ in body] == [2]
 
@@ -430,6 +438,7 @@ def test_r2_1_overrun_discards_earlier_reports():
     model.strobe()
     report(model, 32, row(default=cqi(0xFFFF)), 100000, weight=15, reset=True, initial=1)
     report(model, 30, only(0, cqi(1000)), 4000, reset=True, initial=0x10, last=True)
+    model.start_sweep()
     assert model.strobe(overrun=True) == []
     assert model.read_register(REG_OVERRUNS) == 1
     assert model.read_register(REG_SLOTS) == 1
@@ -449,6 +458,7 @@ def test_overrun_ends_tlast_hold():
     report(model, 2, only(1, cqi(1000)), 5000, reset=True, initial=0x10, last=True)
     report(model, 3, only(2, cqi(1000)), 5000, reset=True, initial=0x10)
     assert model.hold and len(model.held) == 1
+    model.start_sweep()
     model.strobe(overrun=True)
     assert not model.hold
     body, _ = grants(model.strobe())
@@ -486,6 +496,7 @@ def test_commit_loads_at_strobe():
     model.write_register(REG_COMMIT, 0)
     assert model.read_register(REG_COMMIT) == 1
     assert model.read_register(REG_STATUS) == 1
+    model.start_sweep()
     model.strobe(overrun=True)
     assert model.read_register(REG_COMMIT) == 1
     assert model.lane_rates == [0] * 16
@@ -495,6 +506,7 @@ def test_commit_loads_at_strobe():
 
     # no commit: the lanes keep their table across strobes
     model.write_register(REG_RATE + 1, 4000)
+    model.start_sweep()
     model.strobe()
     assert model.lane_rates[1] == 100
     assert model.read_register(REG_RATE + 1) == 4000
@@ -512,12 +524,14 @@ def test_r2_4_staging_write_cancels_commit():
     model.write_register(REG_RATE + 8, 2000)
     assert model.read_register(REG_COMMIT) == 0
     report(model, 3, row(default=4), 5000, reset=True, initial=0x10)
+    model.start_sweep()
     body, _ = grants(model.strobe())
     assert model.lane_rates == table_a
     assert body[0] == (0, 0, 3, 1, 250)
 
     model.write_register(REG_COMMIT, 1)
     report(model, 3, row(default=4), 5000, reset=True, initial=0x10)
+    model.start_sweep()
     body, _ = grants(model.strobe())
     assert model.lane_rates == [0] + [2000] * 8 + [1000] * 7
     assert body[0] == (0, 0, 3, 1, 500)
@@ -559,6 +573,7 @@ def test_sweep_writes_shadow_word():
     report(model, 8, only(0, cqi(1)), 100, weight=4, reset=True, initial=0x20)
     model.strobe()
     report(model, 7, only(0, cqi(1000)), 100, weight=2)
+    model.start_sweep()
     model.run_sweep()
     assert model.throughput_word(7, shadow=True) == (2 << 32) | 0xFD90
     assert model.throughput_word(8, shadow=True) == 0x1F80
@@ -583,8 +598,10 @@ def test_report_and_sweep_order_free():
         if report_first:
             for record in records:
                 model.ingest(record)
+            model.start_sweep()
             model.run_sweep()
         else:
+            model.start_sweep()
             model.run_sweep()
             for record in records:
                 model.ingest(record)
@@ -603,9 +620,195 @@ def test_overrun_keeps_pending_reset():
     report(model, 9, only(0, cqi(1000)), 1000, reset=True, initial=0x300)
     model.strobe()
     report(model, 9, only(0, cqi(1000)), 1000, reset=True, initial=0x12)
+    model.start_sweep()
     model.strobe(overrun=True)
     model.run_sweep()
     assert model.throughput_word(9, shadow=True) & MASK32 == 0x1200
+
+
+# ----------------------------------------------------------------------------
+# Averaging window
+# ----------------------------------------------------------------------------
+
+def test_ewma_each_shift():
+    # T - floor(T / 2^k) + floor(256 S / 2^k), written out for T = 100000, S = 1234
+    expected = {4: 100000 - 6250 + 19744, 5: 100000 - 3125 + 9872, 6: 100000 - 1562 + 4936,
+                7: 100000 - 781 + 2468, 8: 100000 - 390 + 1234, 9: 100000 - 195 + 617,
+                10: 100000 - 97 + 308}
+    for shift, value in expected.items():
+        assert ewma(100000, 1234, shift) == value
+
+    rng = random.Random(7)
+    for _ in range(2000):
+        throughput, served = rng.randrange(1 << 32), rng.randrange(1 << 19)
+        for shift in range(4, 11):
+            exact = throughput - throughput // 2 ** shift + (256 * served) // 2 ** shift
+            assert ewma(throughput, served, shift) == min(2 ** 32 - 1, exact)
+
+
+def test_ewma_shift_6_is_release_1_0():
+    rng = random.Random(8)
+    for _ in range(5000):
+        throughput, served = rng.randrange(1 << 32), rng.randrange(1 << 25)
+        old = min(MASK32, throughput - (throughput >> 6) + 4 * served)
+        assert ewma(throughput, served, 6) == ewma(throughput, served) == old
+
+
+def test_ewma_saturation():
+    # S of 2^24 adds 2^(32-k) and T - (T >> k) is 2^32 - 2^(32-k) at T = 2^32 - 1,
+    # so the sum is 2^32 exactly and saturates at every k.
+    for shift in range(4, 11):
+        assert ewma(MASK32, 1 << 24, shift) == MASK32
+        assert ewma(MASK32, (1 << 25) + 5, shift) == MASK32
+
+    # One byte less stays below the limit up to k = 8 and reaches it only by truncation above
+    assert ewma(MASK32, (1 << 24) - 1, 4) == MASK32 - 15
+    assert ewma(MASK32, (1 << 24) - 1, 8) == MASK32
+    assert ewma(MASK32, (1 << 24) - 1, 9) == MASK32
+    assert ewma(MASK32, (1 << 24) - 1, 10) == MASK32
+
+    # the largest increment in use, 279,552 bytes at k = 4, never saturates
+    assert ewma(MASK32, 279552, 4) == MASK32 - 0x0FFFFFFF + 16 * 279552
+    assert ewma(MASK32, 279552, 4) < MASK32
+
+
+def test_ewma_truncation_k9_k10():
+    # k = 9: 511 >> 9 = 0 and 768 >> 9 = 1, so 511 - 0 + 1 = 512.
+    # Rounding the whole sum once, (511 x 511 + 768) >> 9 = 511, would differ.
+    assert ewma(511, 3, 9) == 512
+    assert (511 * 511 + 768) >> 9 == 511
+    # k = 10: 2047 >> 10 = 1 and 1792 >> 10 = 1, so 2047 - 1 + 1 = 2047.
+    assert ewma(2047, 7, 10) == 2047
+    # bits of both terms lost: 0x12345 >> 10 = 72, 256 x 1001 >> 10 = 250
+    assert ewma(0x12345, 1001, 10) == 0x12345 - 72 + 250
+    assert ewma(0x12345, 1001, 9) == 0x12345 - 145 + 500
+
+
+def test_avg_shift_register():
+    model = DlsModel()
+    assert model.read_register(REG_AVG_SHIFT) == 6
+    model.write_register(REG_AVG_SHIFT, 9)
+    for value in (0, 3, 11, 15, 0x0014, 0xFFF8, 0x0106, 0x8005):
+        model.write_register(REG_AVG_SHIFT, value)
+        assert model.read_register(REG_AVG_SHIFT) == 9
+    for value in range(4, 11):
+        model.write_register(REG_AVG_SHIFT, value)
+        assert model.read_register(REG_AVG_SHIFT) == value
+        assert model.read_register(REG_AVG_SHIFT) >> 4 == 0
+
+
+def shift_slot(model, ue, served, initial):
+    """One decision that grants `served` bytes to a UE reset to `initial`."""
+    report(model, ue, only(0, cqi(0xFFFF)), served, reset=True, initial=initial)
+    if model.sweep_due:
+        model.start_sweep()
+    body, _ = grants(model.strobe())
+    assert body == [(0, 0, ue, 1, served)]
+
+
+def test_shift_write_windows():
+    # during the decision, before the sweep starts: this sweep uses it
+    model = loaded_model()
+    shift_slot(model, 5, 1000, 0x40)
+    model.write_register(REG_AVG_SHIFT, 9)
+    assert model.start_sweep() == 9
+    model.run_sweep()
+    assert model.throughput_word(5, shadow=True) == 0x4000 - 0x20 + 500
+
+    # on the edge that starts the sweep: the old k
+    model = loaded_model()
+    shift_slot(model, 5, 1000, 0x40)
+    assert model.start_sweep() == 6
+    model.write_register(REG_AVG_SHIFT, 9)
+    model.run_sweep()
+    assert model.throughput_word(5, shadow=True) == 0x4000 - 0x100 + 4000
+
+    # during the sweep: from the next sweep on
+    report(model, 5, only(0, cqi(0xFFFF)), 1000)
+    body, _ = grants(model.strobe())
+    assert body == [(0, 0, 5, 1, 1000)]
+    assert model.start_sweep() == 9
+    model.run_sweep()
+    assert model.throughput_word(5) == 20128
+    assert model.throughput_word(5, shadow=True) == 20128 - 39 + 500
+
+
+def test_core_reset_returns_shift_to_6():
+    model = loaded_model()
+    model.write_register(REG_AVG_SHIFT, 10)
+    model.reset()
+    assert model.read_register(REG_AVG_SHIFT) == 6
+    for index, rate in enumerate(RATES):
+        model.write_register(REG_RATE + index, rate)
+    model.write_register(REG_COMMIT, 1)
+    shift_slot(model, 5, 1000, 0x40)
+    assert model.start_sweep() == 6
+
+
+def test_strobe_needs_started_sweep():
+    model = loaded_model()
+    model.strobe()
+    with pytest.raises(AssertionError):
+        model.strobe()
+    with pytest.raises(AssertionError):
+        model.run_sweep()
+    model.start_sweep()
+    with pytest.raises(AssertionError):
+        model.start_sweep()
+    model.strobe()
+
+
+def blind_case(seen, **options):
+    """k = 9 in sweep 1, met by a probe in slot 2; 6 written back for sweep 2."""
+    script = gen_cases.Script("blind", 1, **options)
+    gen_cases.load_top_rate(script)
+    probe = gen_cases.make_probe(21, 9, False, 0, (1, 2))
+    gen_cases.probe_start(script, probe)
+    script.write(REG_AVG_SHIFT, 9)
+    script.strobe()
+    script.wait_grants()
+    script.write(REG_AVG_SHIFT, 6)
+    gen_cases.probe_meet(script, probe)
+    script.strobe()
+    if seen:
+        script.strobe()
+    return script
+
+
+def test_dependence_check():
+    for name in ECO_CASES:
+        _, missed = gen_cases.dependence(gen_cases.ECO_BUILDERS[name])
+        assert missed == [], name
+
+    # Sweep 2 is flagged by the write of 6. Without a later slot nothing meets
+    # it, and an empty slot after it does not depend on its k.
+    script, missed = gen_cases.dependence(lambda **options: blind_case(False, **options))
+    assert [(sweep.shift, sweep.flagged) for sweep in script.sweeps] == [(9, True), (6, True)]
+    assert missed == [(1, None)]
+    _, missed = gen_cases.dependence(lambda **options: blind_case(True, **options))
+    assert missed == [(1, shift) for shift in range(16) if shift != 6]
+
+
+def test_shift_write_placement():
+    # a write right after the strobe of a two-pass decision is placed
+    script = gen_cases.Script("early", 1)
+    gen_cases.load_top_rate(script)
+    script.report(3, only(0, 15), 100, reset=True)
+    script.strobe()
+    script.write(REG_AVG_SHIFT, 9)
+    script.settle()
+    assert script.decisions[0].passes[-1].number == 2
+    assert script.sweeps[0].shift == 9
+
+    # behind 600 records it may land after the end-of-slot beat
+    script = gen_cases.Script("late", 1)
+    gen_cases.load_top_rate(script)
+    script.report(3, only(0, 15), 100, reset=True)
+    script.strobe()
+    for ue in range(600):
+        script.report(ue % 256, only(1, 15), 100)
+    with pytest.raises(AssertionError, match="AVG_SHIFT write"):
+        script.write(REG_AVG_SHIFT, 9)
 
 
 # ----------------------------------------------------------------------------
@@ -616,14 +819,15 @@ def test_cases_are_current(tmp_path):
     result = subprocess.run([sys.executable, str(HERE / "gen_cases.py"), "--out", str(tmp_path)],
                             capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
-    generated = sorted(path.name for path in tmp_path.glob("*.hex"))
-    assert generated == sorted(path.name for path in CASES.glob("*.hex"))
+    generated = sorted(str(path.relative_to(tmp_path)) for path in tmp_path.rglob("*.hex"))
+    assert generated == sorted(str(path.relative_to(CASES)) for path in CASES.rglob("*.hex"))
+    assert len(generated) == 7 + len(ECO_CASES)
     for name in generated:
         assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
 
 
 @pytest.mark.parametrize("name", ["workload", "directed", "rtx", "overrun", "table",
-                                  "tlast", "backpressure"])
+                                  "tlast", "backpressure"] + ECO_CASES)
 def test_case_format(name):
     lines = (CASES / f"{name}.hex").read_text().splitlines()
     assert lines[0] == "// generated by model/gen_cases.py; do not edit"
@@ -631,7 +835,7 @@ def test_case_format(name):
     assert all(len(line) == 40 for line in lines[1:])
     assert 0 < len(words) <= 16384
     ops = [word >> 152 for word in words]
-    assert set(ops) <= set(range(10))
+    assert set(ops) <= set(range(11 if name in ECO_CASES else 10))
     assert ops[-1] == 0 and ops.count(0) == 1
 
     # every STROBE after a decision waits for its grants and the sweep
@@ -639,6 +843,8 @@ def test_case_format(name):
     for before, after in zip(strobes, strobes[1:]):
         between = words[before + 1:after]
         kinds = [word >> 152 for word in between]
+        if 0x0A in kinds:
+            continue
         settle = kinds.index(0x04)
         assert any(word >> 152 == 0x05 and (word >> 128) & 0xFFFFFF >= 1200
                    for word in between[settle + 1:])
@@ -653,3 +859,12 @@ def test_case_format(name):
         if op == 0x01:
             assert not held, index
             held = bool((word >> 128) & 1)
+
+    # AVG_SHIFT written straight after a strobe, after the grants, or while idle
+    for index, (op, word) in enumerate(zip(ops, words)):
+        arg = (word >> 128) & 0xFFFFFF
+        if op != 0x06 or arg != REG_AVG_SHIFT:
+            continue
+        before = [other for other in ops[:index] if other in (0x02, 0x04, 0x0A)]
+        if before and before[-1] == 0x02:
+            assert ops[index - 1] == 0x02 or (ops[index - 1] == 0x05 and ops[index - 2] == 0x02)
