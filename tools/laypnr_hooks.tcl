@@ -26,3 +26,7 @@ proc stage_worst_slack {side {corner ""}} {
     if {$corner ne ""} { lappend words -corner $corner }
     return [worst_slack {*}$words]
 }
+
+# Timing repair in an ECO: only cells of failing paths are resized, so
+# that paths that met keep their cells.
+set eco_repair_options {-few_cells}
