@@ -19,3 +19,9 @@ include scripts/checks.mk
 include flow/backend.mk
 include scripts/array.mk
 include scripts/mutant_proof/proof.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.1 functional ECO
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
