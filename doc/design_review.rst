@@ -212,3 +212,60 @@ views were changed.
        and the gap across a seam equals the spacing inside a copy.
      - ``make array-check``, which fails on the R07 layout and on a row
        with one copy moved by one site (R10)
+
+4 Release 1.1 findings
+======================
+
+The findings below were raised against the release 1.1 change (plan,
+section 11) before its patches were written. Each has its fix and the
+test or run that covers it.
+
+.. list-table:: Release 1.1 findings
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-01
+     - The largest increment at ``k`` = 4 (``S`` = 279,552 bytes) seems
+       to need the saturating arm, which no test reaches.
+     - low
+     - The sum reaches ``2^32`` only for ``S`` of at least ``2^24`` at
+       any ``k``, so the arm cannot be reached in use. The specification
+       states the bound and the arm is kept.
+     - ``case=eco/shift`` (k = 4, 279,552 bytes); the model's saturation
+       test with ``S`` of ``2^24`` and more
+   * - ECO-02
+     - A register at an address that a release 1.0 run reads or writes
+       as unlisted changes that run's result.
+     - high
+     - ``AVG_SHIFT`` is at 0x09, which no release 1.0 run touches (they
+       use 0x08, 0x0F, 0x20, 0x9F and 0xFF as unlisted).
+     - The seven release 1.0 cases and five tests, unchanged, on the
+       release 1.1 design
+   * - ECO-03
+     - The release 1.0 bench already has twelve runs, the most that the
+       sign-off bench takes, so new tests cannot be added as runs.
+     - medium
+     - The release 1.1 bench plays several cases in one run
+       (``+cases=``), so the seven release 1.0 cases take three runs and
+       four runs are left for the new cases and tests.
+     - design and bench checks of the release 1.1 configuration
+   * - ECO-04
+     - The release 1.0 model runs a sweep lazily inside the next strobe,
+       so it would apply a write made during a sweep to that sweep.
+     - high
+     - The model latches ``k`` at an explicit sweep-start event, and a
+       strobe with a sweep never started is an error.
+     - ``case=eco/shift`` (writes after the strobe and during the
+       sweep), ``test=shift_edge``, the model's window tests
+   * - ECO-05
+     - A register that takes bits 3:0 of any write would set ``k`` from
+       0x0014 (4) or 0xFFF8 (8).
+     - medium
+     - A write sets ``k`` only when its whole 16-bit value is 4 to 10.
+     - ``case=eco/shift`` and ``test=avg_shift`` (0x0014 and 0xFFF8
+       ignored)

@@ -8,8 +8,11 @@
 Enfield-DLS integration notes
 =====================================
 
-The figures in these notes come from run R10 of the run records, the
-sign-off run of the hand-off views.
+These notes cover release 1.1, which the chip takes, and release 1.0,
+which stays buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an
+ECO on the routed release 1.0 macro, and keeps its outline, pins and
+supply straps. The figures of release 1.0 come from run R10 of the run
+records, and those of release 1.1 from run R13.
 
 1 Placement and abutment
 ========================
@@ -36,11 +39,13 @@ section 6 states.
 2 Hand-off views
 ================
 
-``make views`` builds the views below from the routed macro into
-``build/flow/views/``, with ``MANIFEST.txt`` naming each file, its corner
-or mode, its SHA-256 and the commit. The text views are also committed in
-``views/``, and every sign-off run checks that they equal the ones just
-built.
+``make eco-views`` builds the release 1.1 views below from the routed ECO
+database into ``build/eco/views/``, and ``make views`` builds release
+1.0's into ``build/flow/views/``. In each folder ``MANIFEST.txt`` names
+every file, its corner or mode, its SHA-256 and the commit. The text views
+are committed, release 1.1's in ``views_1.1/`` and release 1.0's in
+``views/``, and each release's sign-off run checks that its committed
+views equal the ones just built. The chip takes ``views_1.1/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -84,6 +89,11 @@ built.
      - ``flow/pins.tcl``
      - yes
 
+The outline and pins are frozen by the ECO, so the LEF and the pin order
+of release 1.1 equal release 1.0's apart from their header line, which
+``make eco-views-same`` checks. The timing models, netlist, parasitics and
+GDS change with the ECO.
+
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). The timing models agree with the routed macro within 0.5 ps on every
 port that has an arc (``make views-check``). Their clock-to-output arcs
@@ -97,7 +107,8 @@ arcs as to its own cells.
 asynchronous to each other. The top balances the four copies and the L2
 cluster from one tap, so it must take the macro's insertion delay from
 the timing models. The table gives the models' clock tree paths at an
-input slew of 20 ps.
+input slew of 20 ps. The ECO hangs 59 registers on existing clock leaves
+and lengthens the paths by at most 0.6 ps.
 
 .. list-table:: Clock insertion delay in the timing models (ps)
    :header-rows: 1
@@ -109,14 +120,28 @@ input slew of 20 ps.
      - TT max
      - FF min
      - FF max
-   * - ``core_clk``
+   * - ``core_clk``, release 1.1
+     - 162.3
+     - 217.7
+     - 121.6
+     - 160.2
+     - 97.5
+     - 127.7
+   * - ``ring_clk``, release 1.1
+     - 65.5
+     - 71.0
+     - 53.1
+     - 57.5
+     - 45.7
+     - 49.4
+   * - ``core_clk``, release 1.0
      - 162.0
      - 217.1
      - 121.4
      - 159.8
      - 97.4
      - 127.4
-   * - ``ring_clk``
+   * - ``ring_clk``, release 1.0
      - 65.4
      - 70.9
      - 53.0
@@ -172,6 +197,13 @@ the east copy. Software must leave 12 ``ring_clk`` cycles between the
 headers of two read or write packets to one copy, and send the collect of
 a read at least 12 cycles after its read. A packet that comes sooner
 returns with the busy bit set and must be sent again.
+
+Release 1.1 adds ``AVG_SHIFT`` at address 0x09, read-write with reset
+value 6. It sets the averaging window of the throughput update, and a
+write outside 4 to 10 is ignored. Software should write it while the
+block is idle or during a decision: a write during a decision applies to
+that slot's update sweep, and a write during the sweep applies from the
+next one.
 
 6 Power
 =======

@@ -711,3 +711,105 @@ cells to the synthesized netlist. They added 3,975 (39,694 synthesized,
 add no cell. The routed macro has 3,376 hold buffers, 500 clock buffers
 and 2,901 buffers and gates from timing and electrical repair, while
 repair rebuilt or removed about 2,800 synthesized cells.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the ``AVG_SHIFT`` register (section 2.9) as a functional
+ECO on the routed release 1.0 macro. The release 1.0 RTL, testbench and
+cases stay as they are and still build release 1.0. The RTL and testbench
+changes are patches in ``eco/``, which make applies to a copy in the build
+folder.
+
+11.1 Logic
+----------
+
+The window shift is held in ``dls_regs`` and latched into
+``dls_thr_update`` when the sweep starts. The two shifts are placed where
+the release 1.0 layout has slack. At SS the path from the active word to
+the average had 117 ps of slack, too little for a shifter of 3 to 4 mux
+levels, while the SRAM read into the active word had 472 ps. ``T >> k`` is
+therefore taken from the SRAM read in the same cycle as the active word,
+and ``(256 x S) >> k`` is taken from the operation word one cycle before
+the sum, when the port reads the shadow word. The sum keeps release 1.0's
+carry-save row and adder. No path gets a multicycle or false path.
+
+.. list-table:: Registers added by the patch
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - ``u_regs.avg_shift``
+     - 4
+     - ``AVG_SHIFT``, reset 6
+   * - ``u_thr_update.sweep_shift``
+     - 4
+     - ``k`` of the running sweep, reset 6
+   * - ``u_thr_update.active_tail``
+     - 28
+     - ``T >> k``, loaded with the active word
+   * - ``u_thr_update.op_increment``
+     - 23
+     - ``(256 x S) >> k``, loaded in the port's read cycle
+
+11.2 Layout
+-----------
+
+The ECO is one stage on the routed release 1.0 database. The patched RTL
+is synthesized with the release 1.0 script. ``flow/eco_cones.py`` then
+compares the patched netlist with the routed one. Synthesis optimizes the
+flat design as a whole, so unchanged logic can come out with another
+structure, and the two netlists are compared by simulated values on
+16,384 random patterns with the same value on every port, register output
+and macro output of the same name. An endpoint whose values differ has
+changed. Its cone is copied from the patched netlist down to the first
+net that the routed netlist already has, and the equivalence check of the
+sign-off run proves the result.
+
+``flow/eco_patch.tcl`` adds the cones, moves the changed endpoints onto
+them, and removes every gate whose loads are all gone. The new cells start
+at the centre of the cells they connect to and are legalized with every
+released cell locked. Each added register takes the clock leaf of the
+nearest register on the same clock whose leaf has fewer sinks than the
+fullest leaf of that clock, so that no leaf's slew or delay grows beyond
+what the tree was built for. Timing repair at global route then mends the
+failing paths alone, and the changed nets are routed again incrementally.
+
+The outline, pins, pin order and clock tree buffers are frozen, and no
+released cell moves except those that repair resized. The added registers
+are not on a scan chain, so the eight chains keep their lengths.
+
+11.3 Size
+---------
+
+The size of the ECO follows from the change. The cone comparison of the
+patched synthesis finds 95 changed endpoints: the 32 bits of the average,
+bits 3:0 of the read data, and the inputs of the 59 new registers. Their
+cones need 602 gates that the routed netlist lacks, among them the new
+carry-save row and adder of the average, whose inputs changed, and the
+two shifters with the bank multiplexer in front of the tail. The old
+average adder, 212 gates, loses every load. The plan allows 20% over the
+patch for repair buffers and for gates of the old cones that come out in
+another form. The targets of the ECO configuration are set from these
+figures.
+
+.. list-table:: ECO size
+   :header-rows: 1
+
+   * - Figure
+     - From the change
+     - Target
+   * - Cells added
+     - 661 (602 gates, 59 registers) and repair
+     - at most 800
+   * - Cells removed
+     - 212
+     - at most 255
+   * - Cells resized
+     - paths that repair mends
+     - at most 100
+   * - Nets rerouted
+     - the nets of the changed cones and the neighbours that the router
+       moves
+     - at most 2,000
