@@ -146,10 +146,12 @@ pin-offset-check: $(FINAL_DEF)
 	$(PIN_OFFSET_CHECK)
 
 # Every stage is remade from the sources where they changed. The project's
-# checks and the whole sign-off run then all run, and any of them fails the
-# target. The configuration names the files of build/flow, so no other
-# FLOW_DIR is signed off. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: $(FINAL_GDS) $(LAYOUT_PNG) views
+# checks and the whole sign-off run then all run, first on release 1.0 and
+# then on the release 1.1 ECO database, and any of them fails the target.
+# The configurations name the files of build/flow and build/eco, so no
+# other FLOW_DIR is signed off. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+signoff: $(FINAL_GDS) $(LAYOUT_PNG) views eco-views
 	test "$(FLOW_DIR)" = build/flow || { echo "signoff: $(SIGNOFF) reads build/flow, not $(FLOW_DIR)"; exit 1; }
 	status=0; \
 	$(CLOCK_TREE_CHECK) || status=1; \
@@ -162,4 +164,7 @@ signoff: $(FINAL_GDS) $(LAYOUT_PNG) views
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory array-check || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF) || status=1; \
 	exit $$status

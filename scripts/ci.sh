@@ -38,6 +38,11 @@ step model python3 -m pytest -q model
 step function signoff run signoff/enfield_dls.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci
 
+# Release 1.1: patched copy, then lock, design, bench, coverage, mutants
+step eco-sources make eco-sources
+step eco-function signoff run signoff/enfield_dls_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-eco
+
 # Proofs that the two surviving mutants change no output
 step mutant-proof make mutant-proof
 
