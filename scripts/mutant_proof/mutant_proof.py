@@ -70,11 +70,11 @@ PROOFS = {
 # ----------------------------------------------------------------------------
 
 
-def gate_rtl(proof, work, patch):
+def gate_rtl(proof, work, patch, source):
     rtl = work / "gate_rtl"
     if rtl.exists():
         shutil.rmtree(rtl)
-    shutil.copytree(ROOT / "rtl", rtl / "rtl")
+    shutil.copytree(source, rtl / "rtl")
     if patch:
         subprocess.run(["patch", "-s", "-p1", "-d", str(rtl), "-i", str(ROOT / patch)],
                        check=True)
@@ -102,12 +102,12 @@ def read_cut(proof, rtl, name, defines):
     ])
 
 
-def build_miter(proof, work, gate, defines, params):
+def build_miter(proof, work, gold, gate, defines, params):
     slang_defines = " ".join(f"-D {d}" for d in defines)
     verilog_defines = " ".join(f"-D{d}" for d in defines)
     top = proof["miter_top"]
     script = "\n".join([
-        read_cut(proof, ROOT / "rtl", "gold_cut", slang_defines),
+        read_cut(proof, gold, "gold_cut", slang_defines),
         "design -stash gold",
         read_cut(proof, gate, "gate_cut", slang_defines),
         "design -copy-from gold -as gold_cut gold_cut",
@@ -389,6 +389,8 @@ def main():
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--param", action="append", default=[], help="NAME=VALUE of the miter")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"),
+                        help="RTL folder of both sides, such as a patched copy of release 1.1")
     args = parser.parse_args()
 
     failed = []
@@ -397,9 +399,10 @@ def main():
         work = pathlib.Path(args.build) / key
         work.mkdir(parents=True, exist_ok=True)
         patch = args.patch or proof["patch"]
-        gate = gate_rtl(proof, work, patch) if patch else ROOT / "rtl"
+        source = pathlib.Path(args.rtl).resolve()
+        gate = gate_rtl(proof, work, patch, source) if patch else source
         params = [item.split("=", 1) for item in args.param]
-        build_miter(proof, work, gate, args.define, params)
+        build_miter(proof, work, source, gate, args.define, params)
         global_clock(work)
         width = pair_start_state(proof, work)
         status, seconds, tail = run_abc(proof, work, args.timeout)
