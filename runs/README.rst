@@ -177,3 +177,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,252
      - r12_release
+   * - R13, release 1.1 ECO
+     - 1f5b76a
+     - ECO on R12's layout, sign-off, whole
+     - +45.0
+     - 0
+     - +11.1
+     - 0 (4 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 7,317
+     - r13_eco

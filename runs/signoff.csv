@@ -13,3 +13,17 @@ enfield_dls,setup_slack_ns,0.07452
 enfield_dls,synth_cells,39694
 enfield_dls,timed_endpoints,42052
 enfield_dls,wire_length_um,259726
+enfield_dls_eco,bench_decision_cycles,2294
+enfield_dls_eco,cell_area_um2,7316.55
+enfield_dls_eco,core_area_um2,21751.5
+enfield_dls_eco,die_area_um2,22143.4
+enfield_dls_eco,excepted_endpoints,3916
+enfield_dls_eco,exceptions,10
+enfield_dls_eco,hold_slack_ns,0.011085
+enfield_dls_eco,max_delays_ns,11.0173
+enfield_dls_eco,period_ns,1.01725
+enfield_dls_eco,power_mw,36.2826
+enfield_dls_eco,setup_slack_ns,0.045045
+enfield_dls_eco,synth_cells,39948
+enfield_dls_eco,timed_endpoints,42170
+enfield_dls_eco,wire_length_um,271195

@@ -67,6 +67,18 @@ name  = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# The served count S is 19 bits, and the sum reaches 2^32 only for S of at
+# least 2^24 at any k, so the saturating arm is unreachable. The model
+# tests it with S of 2^24 and more.
+[[coverage.exclude]]
+module = "dls_thr_update"
+text   = ["32'hFFFF_FFFF"]
+reason = "the update's sum stays below 2^32 for every served count that the 19-bit S can hold (specification, section 2.9)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
