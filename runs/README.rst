@@ -187,3 +187,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,317
      - r13_eco
+   * - R14, release 1.1
+     - de83827
+     - both releases, sign-off, whole; release 1.1, release
+     - +45.0
+     - 0
+     - +11.1
+     - 0 (4 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 7,317
+     - r14_release

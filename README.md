@@ -13,14 +13,19 @@ copies in one row.
 
 ## Status
 
-**Release 1.1 is the release that the chip takes.** It adds the
-`AVG_SHIFT` register, which makes the averaging window of the throughput
-update programmable (specification, section 2.9), as a functional ECO on
-the routed release 1.0 macro (plan, section 11). The ECO added 726 cells
-and removed 212, and the outline, pins, clock tree buffers and every other
-released cell stayed in place. `signoff run signoff/enfield_dls_eco.toml`
-ended in **SIGNOFF PASS** on the ECO database (R13, `runs/r13_eco.rst`),
-and every project check passed on it. The figures below are from R13.
+**Release 1.1 is commit de83827 (tag v1.1), the release that the chip
+takes.** It adds the `AVG_SHIFT` register, which makes the averaging
+window of the throughput update programmable (specification, section
+2.9), as a functional ECO on the routed release 1.0 macro (plan, section
+11). The ECO added 726 cells and removed 212, and the outline, pins, clock
+tree buffers and every other released cell stayed in place. From a clean
+checkout of de83827 with an empty build folder, `make signoff` signed off
+both releases (release 1.0 with 30 checks passed, release 1.1 with 31)
+and every project check passed on both databases, and `signoff run
+signoff/enfield_dls_eco.toml --release` ended in **SIGNOFF PASS** with
+nothing open (R14, `runs/r14_release.rst`). R14 rebuilt the ECO layout of
+R13 file for file, so the figures below, from R13, are those of the
+release.
 
 | Target | Specification | Release 1.1 | Run |
 |---|---|---|---|
@@ -47,12 +52,11 @@ and every project check passed on it. The figures below are from R13.
 RTL, testbench and cases are held unchanged by the lock, and `make
 signoff` signs it off first, with its own configuration
 (`signoff/enfield_dls.toml`), before release 1.1. Its figures are in the
-R10 and R12 records.
+R10 and R12 records, and R14 signed it off again from the same clean
+checkout as release 1.1.
 
 ## What is open
 
-- Release 1.1 has not yet been signed off from a clean checkout with the
-  release bars; R13 ran on the development build.
 - The 59 registers that the ECO added are not on a scan chain.
 - No port shows the cycle in which a ring write takes effect, so the rule
   for an `AVG_SHIFT` write at the edge that starts the sweep is covered by
@@ -88,8 +92,9 @@ R10 and R12 records.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 tests, the sign-off command's lock, design, bench, coverage and mutant
-checks on both releases, the proofs of the two surviving mutants, the flow
-through placement with its checks (`check-placed`, `check-floorplan`),
+checks on both releases, the proofs of the two surviving mutants on both
+releases, the flow through placement with its checks (`check-placed`,
+`check-floorplan`),
 `signoff run --early` on the placed design, the equivalence of the placed
 netlist with the RTL, the scan shift through all eight chains and the
 four-state reset run.
