@@ -45,6 +45,7 @@ step eco-function signoff run signoff/enfield_dls_eco.toml --only lock,design,be
 
 # Proofs that the two surviving mutants change no output
 step mutant-proof make mutant-proof
+step eco-mutant-proof make eco-mutant-proof
 
 # Flow through global placement, with its own checks
 step place make place THREADS="$threads"
