@@ -71,5 +71,5 @@ equivalence: $(CHECK_NETLIST) $(NETLIST)
 
 # One corner a session. $(1) is the corner (slow, typical, fast), $(2) flat
 # or view, $(3) the Liberty view and $(4) the report.
-VIEWS_CHECK_RUN = env VIEW_CORNER=$(1) CHECK_SIDE=$(2) VIEW_LIB=$(3) CHECK_REPORT=$(4) FLOW_DIR=$(FLOW_DIR) \
+VIEWS_CHECK_RUN = env VIEW_CORNER=$(1) CHECK_SIDE=$(2) VIEW_LIB=$(3) CHECK_REPORT=$(4) FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) \
                   THREADS=$(CHECK_THREADS) PNR_HOOKS=tools/laypnr_hooks.tcl $(PNR_TOOL) -exit scripts/check_views.tcl

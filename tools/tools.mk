@@ -16,7 +16,8 @@ SYNTH_RUN_AT = $(SYNTH_TOOL) tools/synth.tcl $(1) $(FUNC_SDC) $(2)/synth $(THREA
 # layout: one stage script, from the repository root, with the tool's hooks
 PNR_HOOK_FILE = tools/laypnr_hooks.tcl
 PNR_RUN     = $(call PNR_RUN_AT,$(FLOW_DIR))
-PNR_RUN_AT  = FLOW_DIR=$(1) THREADS=$(THREADS) SLVT_REPAIR=$(SLVT_REPAIR) PNR_HOOKS=$(PNR_HOOK_FILE) \
+PNR_RUN_AT  = FLOW_DIR=$(1) THREADS=$(THREADS) SLVT_REPAIR=$(SLVT_REPAIR) FUNC_SDC=$(FUNC_SDC) $(GRADE_ENV) \
+              PNR_HOOKS=$(PNR_HOOK_FILE) \
               $(PNR_TOOL) -exit
 
 # views: the layout tool's stamp replaced by the project's header
