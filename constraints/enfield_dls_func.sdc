@@ -4,7 +4,13 @@
 # ----------------------------------------------------------------------------
 # Times in ps, capacitance in fF. Read from the repository root.
 
-set core_period 1017.25
+# The 1105.92 MHz speed grade sets grade_core_period in its own file and
+# sources this one; releases 1.0 and 1.1 take 1017.25 ps.
+if {[info exists grade_core_period]} {
+    set core_period $grade_core_period
+} else {
+    set core_period 1017.25
+}
 set ring_period 20000.0
 
 source constraints/enfield_dls_clocks.sdc

@@ -3,7 +3,7 @@
 # Functional constraints with scan_en left free
 # ----------------------------------------------------------------------------
 
-read_sdc constraints/enfield_dls_func.sdc
+read_sdc $func_sdc
 
 # The functional mode holds scan_en low. Repair must also see the chain
 # links, whose hold is checked in the shift mode, so scan_en is freed here

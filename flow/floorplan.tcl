@@ -9,7 +9,7 @@ source flow/setup.tcl
 
 read_verilog $flow_dir/synth/$top.v
 link_design $top
-read_sdc constraints/enfield_dls_func.sdc
+read_sdc $func_sdc
 
 # ----------------------------------------------------------------------------
 # Outline

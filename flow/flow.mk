@@ -11,8 +11,11 @@ RTL_LIST       ?= rtl/files.f
 LANES          ?=
 TOP_PARAMETERS ?= $(if $(LANES),LANES=$(LANES))
 SLVT_REPAIR    ?= 0
-FUNC_SDC        = constraints/enfield_dls_func.sdc
-SDC_FILES       = $(wildcard constraints/*.sdc)
+FUNC_SDC       ?= constraints/enfield_dls_func.sdc
+GRADE_ENV      ?=
+# The speed grade's constraints are inputs of its own stages alone, so that
+# a change to them leaves releases 1.0 and 1.1 built.
+SDC_FILES       = $(sort $(FUNC_SDC) $(filter-out constraints/enfield_dls_fast_%,$(wildcard constraints/*.sdc)))
 RTL_FILES       = $(wildcard rtl/*.sv rtl/*.svh)
 
 include tools/tools.mk

@@ -10,6 +10,6 @@ file mkdir $views_dir
 
 set mode $::env(VIEW_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/enfield_dls_$mode.sdc
+read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/enfield_dls_$mode.sdc"}]
 set_propagated_clock [all_clocks]
 write_sdc $views_dir/enfield_dls_$mode.sdc

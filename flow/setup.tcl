@@ -13,6 +13,13 @@ set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
 
 set_thread_count $threads
 
+# Functional constraints: the speed grade names its own file in FUNC_SDC,
+# and releases 1.0 and 1.1 read the file below.
+set func_sdc constraints/enfield_dls_func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    set func_sdc $::env(FUNC_SDC)
+}
+
 # Options and commands that only the layout tool in use offers come from
 # the tool layer, which names its hook file in PNR_HOOKS.
 if {[info exists ::env(PNR_HOOKS)]} {

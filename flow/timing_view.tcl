@@ -13,7 +13,7 @@ file mkdir $views_dir
 
 set ::clock_tree_built 1
 set ::timing_view      1
-read_sdc constraints/enfield_dls_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/final/enfield_dls.spef
 

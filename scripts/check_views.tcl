@@ -73,7 +73,14 @@ if {$::env(CHECK_SIDE) eq "flat"} {
 # none and a parent derates them as it does its own cells.
 set ::clock_tree_built 1
 set ::timing_view      1
-read_sdc constraints/enfield_dls_func.sdc
+if {![info exists func_sdc]} {
+    # The view side has not sourced flow/setup.tcl, which sets it.
+    set func_sdc constraints/enfield_dls_func.sdc
+    if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+        set func_sdc $::env(FUNC_SDC)
+    }
+}
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 if {$::env(CHECK_SIDE) eq "flat"} {

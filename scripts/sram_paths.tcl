@@ -15,7 +15,7 @@ foreach path [list $flow_dir/$start_stage.odb $flow_dir/final/enfield_dls.spef] 
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/enfield_dls_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/final/enfield_dls.spef
 
