@@ -51,9 +51,31 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The fakeram supply pins are M4 bars across the macro. Each M9 strap over a
 # macro drops a via stack onto every bar of its net, with the cuts of the
 # cell grid.
-define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+set sram_mesh [expr {[info exists ::env(PDN_SRAM_MESH)] && $::env(PDN_SRAM_MESH) ne "" && $::env(PDN_SRAM_MESH)}]
+set stacked_masters $sram_masters
+if {$sram_mesh} {
+    set stacked_masters [lsearch -all -inline -not -exact $sram_masters fakeram7_64x28]
+}
+define_pdn_grid -name sram -macro -cells $stacked_masters -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
+
+# PDN_SRAM_MESH (on for the speed grade only) lays an M5 and M6 mesh over
+# the retransmission-queue macro. It is the smallest macro, so only four
+# M9 straps of each net cross its M4 bars, and it has the macro's worst
+# drop at the grade's clock. The M5 straps cross the bars between the M9
+# straps, at about 1 um, and the M6 straps join them to the M9 straps; the
+# stacks under the M9 straps stay.
+if {$sram_mesh} {
+    define_pdn_grid -name sram_mesh -macro -cells fakeram7_64x28 -voltage_domains CORE \
+        -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid sram_mesh -layer M5 -width 0.120 -spacing 0.387 -pitch 1.014 -offset 0.300
+    add_pdn_stripe -grid sram_mesh -layer M6 -width 0.160 -spacing 0.608 -pitch 1.536 -offset 0.300
+    add_pdn_connect -grid sram_mesh -layers {M4 M5} -cut_pitch {0.114 0.114}
+    add_pdn_connect -grid sram_mesh -layers {M5 M6} -cut_pitch {0.114 0.114}
+    add_pdn_connect -grid sram_mesh -layers {M6 M9} -cut_pitch {0.114 0.114}
+    add_pdn_connect -grid sram_mesh -layers {M4 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
+}
 
 pdngen
 

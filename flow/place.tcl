@@ -12,6 +12,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $flow_dir/reports
 
 # ----------------------------------------------------------------------------
+# Placement groups
+# ----------------------------------------------------------------------------
+
+# PLACE_GROUPS may name a Tcl file of regions and groups for a placement
+# trial. It is unset for every release, whose placement is free.
+if {[info exists ::env(PLACE_GROUPS)] && $::env(PLACE_GROUPS) ne ""} {
+    puts "place: groups from $::env(PLACE_GROUPS)"
+    source $::env(PLACE_GROUPS)
+}
+
+# ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
