@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 """Compares the port figures of the routed macro with those of its views.
 
-Usage: check_views.py --work DIR --views DIR --notes RST
+Usage: check_views.py --work DIR --views DIR --notes RST [--table TITLE]
                       [--corners ss tt ff] [--tolerance PS]
 
 The work folder holds CORNER_flat.txt and CORNER_view.txt from
@@ -14,7 +14,8 @@ required times, output arrivals, input to output delays) must be found on
 both sides and agree within the tolerance.
 
 The asynchronous reset pins are those of the table "Asynchronous reset
-pins" in the integration notes. Their Liberty pins in the views folder must
+pins" in the integration notes, or of the table that --table names (each
+release has its own budgets). Their Liberty pins in the views folder must
 carry no timing group, as the table states, and the routed macro's budget
 at each pin must agree with the table's within the tolerance.
 
@@ -73,14 +74,14 @@ RESET_TABLE = "Asynchronous reset pins"
 RESET_HEADER = ["Pin", "Arcs in the views", "Budget at SS", "Budget at TT", "Budget at FF", "Shortest pulse"]
 
 
-def read_reset_table(path):
+def read_reset_table(path, table=RESET_TABLE):
     """Pins of the notes' reset table, each with its arcs and budgets."""
     with open(path) as handle:
         lines = handle.read().splitlines()
     starts = [number for number, line in enumerate(lines)
-              if line.strip() == ".. list-table:: " + RESET_TABLE]
+              if line.strip() == ".. list-table:: " + table]
     if len(starts) != 1:
-        raise ValueError("%s has %d tables named '%s', not one" % (path, len(starts), RESET_TABLE))
+        raise ValueError("%s has %d tables named '%s', not one" % (path, len(starts), table))
     rows = []
     for line in lines[starts[0] + 1:]:
         text = line.strip()
@@ -95,13 +96,13 @@ def read_reset_table(path):
         elif text.startswith("- ") and rows:
             rows[-1].append(text[2:])
         else:
-            raise ValueError("%s: unreadable line in '%s': %s" % (path, RESET_TABLE, text))
+            raise ValueError("%s: unreadable line in '%s': %s" % (path, table, text))
     if not rows or rows[0] != RESET_HEADER:
-        raise ValueError("%s: '%s' has not the columns %s" % (path, RESET_TABLE, ", ".join(RESET_HEADER)))
+        raise ValueError("%s: '%s' has not the columns %s" % (path, table, ", ".join(RESET_HEADER)))
     pins = {}
     for row in rows[1:]:
         if len(row) != len(RESET_HEADER):
-            raise ValueError("%s: row %s of '%s' has %d cells" % (path, row[0], RESET_TABLE, len(row)))
+            raise ValueError("%s: row %s of '%s' has %d cells" % (path, row[0], table, len(row)))
         pin = row[0].strip("`")
         if row[1] != "none":
             raise ValueError("%s: %s has arcs '%s'; the check knows only 'none'" % (path, pin, row[1]))
@@ -113,7 +114,7 @@ def read_reset_table(path):
             budgets[corner] = float(match.group(1))
         pins[pin] = budgets
     if not pins:
-        raise ValueError("%s: '%s' lists no pin" % (path, RESET_TABLE))
+        raise ValueError("%s: '%s' lists no pin" % (path, table))
     return pins
 
 
@@ -210,13 +211,15 @@ def main(arguments):
     parser.add_argument("--work", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--notes", required=True)
+    parser.add_argument("--table", default=RESET_TABLE,
+                        help="title of the notes' reset table (default: %(default)s)")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     parser.add_argument("--tolerance", type=float, default=10.0)
     options = parser.parse_args(arguments)
 
     lines, rows, problems, notes, reset_lines = [], [], [], [], []
     try:
-        reset_pins = read_reset_table(options.notes)
+        reset_pins = read_reset_table(options.notes, options.table)
     except (OSError, ValueError) as error:
         problems.append("notes: %s" % error)
         reset_pins = None

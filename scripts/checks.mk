@@ -15,6 +15,9 @@ RESET_SEEDS    ?= 1 2 3
 CELL_MODEL_DIR  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS     = $(wildcard tb/models/*.sv)
 SIM_LIMIT       = 600
+# --all-registers and --balance N make the scan check also fail on a
+# register off every chain and on core_clk chains that differ by more than N
+SCAN_CHECK_ARGS ?=
 
 include tools/checks.mk
 
@@ -40,7 +43,7 @@ $(CHECK_NETLIST): $(CHECK_DB) scripts/scan_shift.tcl
 scan-check: $(CHECK_NETLIST)
 	rm -rf $(SCAN_DIR)
 	python3 scripts/scan_shift.py prepare --netlist $(CHECK_NETLIST) \
-	    --chain-report $(FLOW_DIR)/reports/scan_chains.rpt --work $(SCAN_DIR)
+	    --chain-report $(FLOW_DIR)/reports/scan_chains.rpt --work $(SCAN_DIR) $(SCAN_CHECK_ARGS)
 	timeout $(SIM_LIMIT) $(SCAN_SIM_RUN) > $(SCAN_DIR)/sim.log 2>&1 || { tail -20 $(SCAN_DIR)/sim.log; exit 1; }
 	python3 scripts/scan_shift.py check --work $(SCAN_DIR)
 
@@ -100,6 +103,7 @@ VIEWS_CHECK_DIR   ?= build/views_check
 VIEWS_CHECK_VIEWS ?= $(FLOW_DIR)/views
 VIEWS_CHECK_PVTS   = ss tt ff
 VIEWS_CHECK_LIMIT  = 600
+VIEWS_CHECK_TABLE ?=
 
 # Every session runs whatever the others gave, and the comparison fails on
 # any report that is missing or cut short.
@@ -114,5 +118,5 @@ views-check:
 	rm -f $(foreach pvt,$(VIEWS_CHECK_PVTS),$(VIEWS_CHECK_DIR)/$(pvt)_*) $(VIEWS_CHECK_DIR)/views_check.rpt
 	@failed=0; \
 	$(foreach pvt,$(VIEWS_CHECK_PVTS),$(foreach side,flat view,$(call views_check_run,$(pvt),$(side)))) \
-	python3 scripts/check_views.py --work $(VIEWS_CHECK_DIR) --views $(VIEWS_CHECK_VIEWS) --notes doc/integration.rst --corners $(VIEWS_CHECK_PVTS) || failed=1; \
+	python3 scripts/check_views.py --work $(VIEWS_CHECK_DIR) --views $(VIEWS_CHECK_VIEWS) --notes doc/integration.rst $(if $(VIEWS_CHECK_TABLE),--table "$(VIEWS_CHECK_TABLE)") --corners $(VIEWS_CHECK_PVTS) || failed=1; \
 	exit $$failed

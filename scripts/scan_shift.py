@@ -168,8 +168,32 @@ def trace_chains(instances, assigns, ports, outputs):
             problems.append("chain %d starts at %s" % (chain, start))
         chains.append({"chain": chain, "length": len(flops), "inverting": inverted,
                        "start": start, "first": flops[-1] if flops else None,
-                       "last": flops[0] if flops else None})
+                       "last": flops[0] if flops else None, "flops": flops})
     return chains, problems
+
+
+def registers_off_chains(instances, chains):
+    """Problems for every register of the netlist that no chain reaches.
+
+    A register is an instance of a kit flip-flop. The flops with an
+    asynchronous set or reset (DFFASR*) have no scan twin in the kit; they
+    are the first stages of the reset synchronizers, which test_mode
+    bypasses, and are counted apart."""
+    on_chain = set()
+    for entry in chains:
+        on_chain.update(entry.get("flops", []))
+    registers = [name for model, name, pins in instances
+                 if re.match(r"(SDF|DFF)", model) and not re.match(r"DFFASR", model)]
+    asynchronous = [name for model, name, pins in instances if re.match(r"DFFASR", model)]
+    off = sorted(name for name in registers if name not in on_chain)
+    print("registers: %d scan-capable, %d on the chains, %d off; %d with an asynchronous set or reset"
+          " (no scan twin, bypassed by test_mode)" % (len(registers), len(registers) - len(off), len(off),
+                                                     len(asynchronous)))
+    if not registers:
+        return ["no register found in the netlist"]
+    if off:
+        return ["%d registers are on no chain, such as %s" % (len(off), ", ".join(off[:5]))]
+    return []
 
 
 def read_chain_report(path):
@@ -205,6 +229,17 @@ def prepare(arguments):
             if expected != entry["length"]:
                 problems.append("chain %d: %d flops in the netlist, %s in %s"
                                 % (entry["chain"], entry["length"], expected, arguments.chain_report))
+
+    if arguments.all_registers:
+        problems += registers_off_chains(instances, chains)
+    if arguments.balance is not None:
+        core = [entry["length"] for entry in chains if entry["chain"] != RING_CHAIN]
+        if max(core) - min(core) > arguments.balance:
+            problems.append("core_clk chains hold %d to %d flops, more than %d apart"
+                            % (min(core), max(core), arguments.balance))
+        else:
+            print("balance: core_clk chains hold %d to %d flops, within %d"
+                  % (min(core), max(core), arguments.balance))
 
     for entry in chains:
         print("chain %d  %5d flops  %-9s  from %s, last flop %s" % (
@@ -309,6 +344,10 @@ def main():
     first.add_argument("--chain-report")
     first.add_argument("--work", required=True)
     first.add_argument("--seed", type=int, default=1)
+    first.add_argument("--all-registers", action="store_true",
+                       help="fail on any scan-capable register that no chain reaches")
+    first.add_argument("--balance", type=int,
+                       help="fail if the core_clk chains differ by more flops than this")
     second = commands.add_parser("check", help="compare the simulated scan_out with the stimulus")
     second.add_argument("--work", required=True)
     arguments = parser.parse_args()
