@@ -43,6 +43,10 @@ step eco-sources make eco-sources
 step eco-function signoff run signoff/enfield_dls_eco.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-ci-eco
 
+# Release 1.2, the speed grade: lock, design and bench of its configuration
+step fast-function signoff run signoff/enfield_dls_fast.toml --only lock,design,bench \
+    --out build/signoff-ci-fast
+
 # Proofs that the two surviving mutants change no output
 step mutant-proof make mutant-proof
 step eco-mutant-proof make eco-mutant-proof
@@ -52,6 +56,12 @@ step place make place THREADS="$threads"
 step placed make check-placed THREADS="$threads"
 step floorplan make check-floorplan THREADS="$threads"
 step early signoff run signoff/enfield_dls.toml --early build/flow/2_place.def --out build/signoff-early
+
+# Release 1.2 through global placement: constraints and taps, and the
+# placed netlist against release 1.1's RTL
+step fast-place make fast-place THREADS="$threads"
+step fast-early make fast-early THREADS="$threads"
+step fast-equivalence make fast-equivalence THREADS="$threads"
 
 # Equivalence, scan shift and four-state reset
 step equivalence make equivalence THREADS="$threads"
