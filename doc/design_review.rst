@@ -269,3 +269,79 @@ test or run that covers it.
      - A write sets ``k`` only when its whole 16-bit value is 4 to 10.
      - ``case=eco/shift`` and ``test=avg_shift`` (0x0014 and 0xFFF8
        ignored)
+
+5 Release 1.2 findings
+======================
+
+The findings below were raised against the speed grade (plan, section
+12) before its flow was written. Each has its fix and the check or run
+that covers it.
+
+.. list-table:: Release 1.2 findings
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-01
+     - The integration notes gave the chip grid the 1.42% that release
+       1.1's macro leaves of the 2.5% limit. At the new clock the
+       macro's own drop rises to about 1.22%, so chip and macro together
+       would reach about 2.64% while a macro limit of 2.5% still passes.
+     - high
+     - The grade's locked limit is the macro's share, 1.25%, and the chip
+       grid has the other 1.25%; the notes give the split and say that
+       the chip's grid analysis must be done again. The first grade
+       layout measured 1.22%, worst at the retransmission-queue SRAM; an
+       M5 and M6 mesh over that SRAM took it to 0.91%, with the M9 and
+       M8 straps unchanged.
+     - ``ir`` check of ``enfield_dls_fast`` at 1.25% (R15: 1.22% before
+       the mesh, 0.91% after); four-copy row check on the grade (straps
+       line up across three seams)
+   * - SG-02
+     - Pushing the sequencer and the register read multiplexer out of
+       the middle cost 39 to 155 ps in R08, which at 904.22 ps would turn
+       the ranking, rate-read and register-read paths negative.
+     - medium
+     - Free placement is the baseline; a sequencer grouping is a
+       placement trial, kept only if all three paths improve.
+     - Placement trial in R15: grouped, the ranking and the rate read
+       improved and the register read lost 41.5 ps, so no grouping is
+       kept
+   * - SG-03
+     - The lane stages ``s5`` to ``s6`` and ``s6`` to ``s7`` have equal
+       slack and stage 7 is a single-cycle loop, so skew cannot help the
+       lane; skewing most registers moves the mean clock arrival that
+       every port budget counts from.
+     - medium
+     - The lane closes by Vt and sizing; skew only per failing
+       endpoint, with the mean arrival and the port registers' window
+       read again after each change; ``grant_tready`` by Vt and buffering
+       first.
+     - Port budget and ``clocks`` checks of ``enfield_dls_fast``; R15
+       gives the SLVT share at placement (5.2%) and the path classes at
+       placement, global route and the final database. No skew was
+       needed.
+   * - SG-04
+     - An RTL patch for speed would either fail the equivalence against
+       release 1.1's RTL or leave release 1.2 unproved against it.
+     - medium
+     - The grade is closed by implementation alone, and its equivalence
+       reference is release 1.1's RTL.
+     - ``equiv`` and ``rtl`` checks of ``enfield_dls_fast`` against the
+       patched sources; the twelve release 1.1 bench runs; ``lock``
+   * - SG-05
+     - The period and the flow settings sit in files that releases 1.0
+       and 1.1 build from; changing them in place would time release 1.0
+       at 904.22 ps, break both committed SDC views and rename the cells
+       that release 1.1's frozen list names.
+     - medium
+     - The grade has its own constraints file (a period variable that
+       release 1.0's file leaves at 1017.25 ps), flow settings that are
+       off unless the grade sets them, and its own build folder.
+     - Release 1.0 and 1.1 rebuilt byte for byte (R15); ``rebuilt`` of
+       both and release 1.1's ``frozen`` in the same ``make signoff``
+       (R16)

@@ -8,11 +8,16 @@
 Enfield-DLS integration notes
 =====================================
 
-These notes cover release 1.1, which the chip takes, and release 1.0,
-which stays buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an
-ECO on the routed release 1.0 macro, and keeps its outline, pins and
-supply straps. The figures of release 1.0 come from run R10 of the run
-records, and those of release 1.1 from run R13.
+These notes cover release 1.1, which the chip takes at 983.04 MHz,
+release 1.2, the speed grade of the same function for the chip variant
+whose ``core_clk`` runs at 1105.92 MHz, and release 1.0, which stays
+buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO on the
+routed release 1.0 macro, and keeps its outline, pins and supply straps.
+Release 1.2 implements release 1.1's logic again from synthesis to GDS
+at the faster clock, and keeps release 1.1's outline, pins, pin order
+and M9 supply straps, so it drops into the same row of four. The figures
+of release 1.0 come from run R10 of the run records, those of release
+1.1 from run R13 and those of release 1.2 from run R15.
 
 1 Placement and abutment
 ========================
@@ -40,12 +45,15 @@ section 6 states.
 ================
 
 ``make eco-views`` builds the release 1.1 views below from the routed ECO
-database into ``build/eco/views/``, and ``make views`` builds release
-1.0's into ``build/flow/views/``. In each folder ``MANIFEST.txt`` names
-every file, its corner or mode, its SHA-256 and the commit. The text views
-are committed, release 1.1's in ``views_1.1/`` and release 1.0's in
-``views/``, and each release's sign-off run checks that its committed
-views equal the ones just built. The chip takes ``views_1.1/``.
+database into ``build/eco/views/``, ``make fast-views`` builds release
+1.2's into ``build/fast/views/``, and ``make views`` builds release 1.0's
+into ``build/flow/views/``. In each folder ``MANIFEST.txt`` names every
+file, its corner or mode, its SHA-256 and the commit. The text views are
+committed, release 1.1's in ``views_1.1/``, release 1.2's in
+``views_1.2/`` and release 1.0's in ``views/``, and each release's
+sign-off run checks that its committed views equal the ones just built.
+The chip takes ``views_1.1/`` at 983.04 MHz and ``views_1.2/`` at
+1105.92 MHz.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -94,6 +102,13 @@ of release 1.1 equal release 1.0's apart from their header line, which
 ``make eco-views-same`` checks. The timing models, netlist, parasitics and
 GDS change with the ECO.
 
+Release 1.2's LEF has release 1.1's outline and every signal and supply
+pin shape for shape, and its pin order file is equal; only the
+obstruction layers differ, since the grade uses SLVT cells (``make
+fast-views-same``). Its timing models, netlist, parasitics, GDS and
+constraints are its own: the ``func`` constraints of release 1.2 time
+``core_clk`` at 904.22 ps.
+
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). The timing models agree with the routed macro within 0.5 ps on every
 port that has an arc (``make views-check``). Their clock-to-output arcs
@@ -103,12 +118,15 @@ arcs as to its own cells.
 3 Clocks
 ========
 
-``core_clk`` runs at 983.04 MHz and ``ring_clk`` at 50 MHz. The two are
-asynchronous to each other. The top balances the four copies and the L2
+``core_clk`` runs at 983.04 MHz in releases 1.0 and 1.1 and at 1105.92 MHz
+(9 x 122.88 MHz, 904.22 ps) in release 1.2, and ``ring_clk`` at 50 MHz in
+all three. The two are asynchronous to each other. The top balances the four copies and the L2
 cluster from one tap, so it must take the macro's insertion delay from
 the timing models. The table gives the models' clock tree paths at an
 input slew of 20 ps. The ECO hangs 59 registers on existing clock leaves
-and lengthens the paths by at most 0.6 ps.
+and lengthens the paths by at most 0.6 ps. Release 1.2 has a tree of its
+own, 10 to 12 ps shorter at SS, so a chip that takes the speed grade
+balances its tap against release 1.2's figures.
 
 .. list-table:: Clock insertion delay in the timing models (ps)
    :header-rows: 1
@@ -120,6 +138,20 @@ and lengthens the paths by at most 0.6 ps.
      - TT max
      - FF min
      - FF max
+   * - ``core_clk``, release 1.2
+     - 151.9
+     - 205.3
+     - 115.7
+     - 152.8
+     - 95.8
+     - 126.4
+   * - ``ring_clk``, release 1.2
+     - 64.8
+     - 70.5
+     - 51.5
+     - 56.6
+     - 43.4
+     - 48.2
    * - ``core_clk``, release 1.1
      - 162.3
      - 217.7
@@ -187,6 +219,31 @@ macro.
      - 933.7 ps
      - 959.3 ps
      - 973.6 ps
+     - 100 ns
+
+Release 1.2 bounds the resets to its own ``core_clk`` period of 904.22 ps,
+so its budgets are shorter. Its views carry no arc on either pin either.
+
+.. list-table:: Asynchronous reset pins of release 1.2
+   :header-rows: 1
+
+   * - Pin
+     - Arcs in the views
+     - Budget at SS
+     - Budget at TT
+     - Budget at FF
+     - Shortest pulse
+   * - ``core_rst_n``
+     - none
+     - 843.1 ps
+     - 860.7 ps
+     - 872.0 ps
+     - 100 ns
+   * - ``ring_rst_n``
+     - none
+     - 841.0 ps
+     - 860.1 ps
+     - 871.3 ps
      - 100 ns
 
 5 Register ring
@@ -261,11 +318,21 @@ of every copy.
 The static IR drop limit is 2.5% per rail, counted from the chip's bumps,
 and the drops of the chip grid and the macro add. The macro's own drop,
 from ideal supplies on its M9 straps to the cells on the workload at TT,
-is 1.08% on ``VDD`` and on ``VSS`` (7.6 mV at 0.70 V). The chip grid may
-therefore add at most 1.42% (9.9 mV) from its bumps to the macro's
-straps on each rail. The macro's drop takes each SRAM's power from its
-Liberty view, about 2.8 mW an instance, which is above the SRAM loads of
-the specification.
+is 1.08% on ``VDD`` and on ``VSS`` (7.6 mV at 0.70 V) in release 1.1. The
+chip grid may therefore add at most 1.42% (9.9 mV) from its bumps to the
+macro's straps on each rail. The macro's drop takes each SRAM's power
+from its Liberty view, about 2.8 mW an instance at 983.04 MHz, which is
+above the SRAM loads of the specification.
+
+Release 1.2 splits the 2.5% in fixed shares: at most 1.25% for the macro
+and 1.25% (8.75 mV at 0.70 V) for the chip grid, on each rail. The
+macro's own drop at 1105.92 MHz is 0.91% (6.4 mV, worst at the
+retransmission-queue SRAM), with its SRAMs at their Liberty power on the
+workload, 31.1 mW for the seven. The grade's grid has an M5 and M6
+mesh over that SRAM; the M9 and M8 straps are those of the table above.
+The chip's own grid analysis must be done again for a chip that takes
+release 1.2: its grid carries the faster clock's current, about 1.12
+times release 1.1's on the workload, and has only 1.25% of the drop.
 
 7 Scan
 ======
@@ -302,3 +369,33 @@ output and those chains hold an odd count of inversions.
      - inverted
 
 In ``func`` the tester holds ``scan_en`` and ``test_mode`` low.
+
+Release 1.2 stitches its own chains, so the lengths differ from release
+1.1's, and every scan flop is on a chain, the 59 registers of the 1.1 ECO
+included. The four flops of the two reset synchronizers that assert
+asynchronously have no scan twin in the kit and are bypassed by
+``test_mode`` in every release.
+
+.. list-table:: Scan chains of release 1.2
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Polarity
+   * - 0 to 2, 4 and 5
+     - ``scan_in``, ``scan_out`` of the same index
+     - ``core_clk``
+     - 1,466 each
+     - true
+   * - 3 and 6
+     - ``scan_in[3]``, ``scan_in[6]`` and their outputs
+     - ``core_clk``
+     - 1,467 each
+     - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 67
+     - inverted

@@ -813,3 +813,127 @@ figures.
      - the nets of the changed cones and the neighbours that the router
        moves
      - at most 2,000
+
+12 Release 1.2, the speed grade at 1105.92 MHz
+=============================================
+
+Release 1.2 is a second speed grade of release 1.1's function, for the
+chip variant whose ``core_clk`` runs at 1105.92 MHz (9 x 122.88 MHz, a
+period of 904.22 ps). It implements release 1.1's logic again from
+synthesis to GDS at the new clock; it is not an ECO. Releases 1.0 and 1.1
+stay as they are and keep building and signing off.
+
+12.1 Function and sources
+-------------------------
+
+The grade's RTL and bench are release 1.1's: the released RTL and bench
+with the two patches in ``eco/``, which make applies to the copy in
+``build/eco/src``. The sign-off equivalence proves the grade's netlist
+equal to that RTL, and the twelve bench runs of release 1.1 pass
+unchanged. The grade is closed by the implementation alone, with no RTL
+change, so the decision length stays 2,294 cycles.
+
+12.2 Separate files
+-------------------
+
+The grade has its own constraints, settings and build folder, and every
+setting that it adds is off for the release 1.0 stages, whose database
+release 1.1's ECO starts from.
+
+.. list-table:: What the grade adds
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Releases 1.0 and 1.1
+   * - ``func`` constraints
+     - ``constraints/enfield_dls_fast_func.sdc`` sets the period
+       variable to 904.22 ps and reads the release 1.0 file
+     - the release 1.0 file takes 1017.25 ps when the variable is absent
+   * - Flow settings
+     - ``FUNC_SDC``, ``SLVT_REPAIR=1``, ``PDN_SRAM_MESH=1`` (``fast/fast.mk``)
+     - release 1.0's file, no SLVT, no mesh
+   * - Build folder
+     - ``build/fast``
+     - ``build/flow``, ``build/eco``
+   * - Configuration
+     - ``signoff/enfield_dls_fast.toml`` (``enfield_dls_fast``), with the
+       locked limits of the grade
+     - ``enfield_dls``, ``enfield_dls_eco``
+   * - Views
+     - ``views_1.2/``
+     - ``views/``, ``views_1.1/``
+
+Release 1.0 rebuilt byte for byte with these files in place (routed DEF,
+netlist and every view), and so did release 1.1's ECO database.
+
+12.3 Drop-in
+------------
+
+The grade keeps the cell name ``enfield_dls``, the outline (182.25 x
+121.50 um), every pin's name, layer, shape and position, the pin order
+and the M9 supply straps of release 1.1, so four copies abut in the same
+row. The floorplan, pin and grid scripts are release 1.0's, so these come
+out the same; the sign-off configuration holds ports, pins, pin order and
+outline to release 1.1's routed layout, and ``make fast-views-same``
+compares the abstract's outline and every signal and supply pin with
+``views_1.1/``. Obstructions may differ, and do: the grade's LEF also
+blocks the SLVT implant layers.
+
+12.4 Closure
+------------
+
+The plan's levers, in its order, and what each came to (runs R15):
+
+- Vt and sizing. Synthesis maps to LVT and RVT at the new period, and
+  timing repair may take cells on failing paths to SLVT
+  (``SLVT_REPAIR=1``). At placement, repair met the period with 2,049
+  SLVT cells, 5.2% of the logic cells; the routed grade has 4.7%. This
+  was the only lever used: the lane stages (``s5`` to ``s6``, ``s6`` to
+  ``s7``), the candidate-list loop and the new average adder all closed
+  with it.
+- Placement. Free placement is the baseline. A trial that held the
+  sequencer in a region south of the tiles improved the ranking (+28.4
+  to +51.2 ps at placement) and the rate read (+258.6 to +308.5 ps) but
+  cost the register read multiplexer 41.5 ps (+135.3 to +93.8 ps),
+  ``grant_tready`` 50 ps and the lane stages 5 to 16 ps, so no grouping is
+  kept.
+- Useful skew. None was needed, so the clock tree is built as in
+  releases 1.0 and 1.1 and the mean clock arrival that the port budgets
+  count from is the tree's own.
+- ``grant_tready`` to the grant read pointer. The plan expected about
+  -22 ps at the new period. Vt and sizing alone left it at +53.3 ps in
+  the routed grade (the flow's own extraction).
+
+Hold was repaired at SS and FF after setup repair, as in release 1.0.
+The ECO stage on the routed database found nothing to mend.
+
+12.5 Grid
+---------
+
+The grade's static drop limit is the macro's share of the 2.5% from the
+bumps, 1.25%, with the chip grid given the other 1.25%. With release
+1.1's grid the grade's first layout measured 1.22%, and the worst node
+was the retransmission-queue SRAM: the smallest macro, crossed by only
+four M9 straps of each net, so 32 via stacks a net feed its M4 bars. The
+cells' own rails stayed under 0.5%. Two ways to strengthen the stacks
+were tried at the floorplan: three cuts across each stack, which
+``pdngen`` could not fit where an M9 strap overlaps the macro's edge, so
+the edge stacks were dropped and the drop rose; and M5 straps under the
+M9 straps, which ``pdngen`` does not join to straps that run parallel
+above them, so the SRAMs were cut off. The grade instead lays an M5 and
+M6 mesh over that SRAM (``PDN_SRAM_MESH``): M5 straps cross its M4 bars
+between the M9 straps and M6 straps join them to the M9 straps, beside
+the existing stacks. The sign-off drop fell to 0.91%. The M9 and M8 straps
+and the supply pins are release 1.1's, and the four-copy row check
+passes.
+
+12.6 Scan
+---------
+
+Every scan flop is on one of the eight chains, the 59 registers of the
+1.1 ECO included: seven ``core_clk`` chains of 1,466 or 1,467 flops and
+one ``ring_clk`` chain of 67. The project's scan check fails on a
+register off every chain and on ``core_clk`` chains more than one flop
+apart. The four asynchronously asserting flops of the reset synchronizers
+have no scan twin, as in every release.
