@@ -197,3 +197,43 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,317
      - r14_release
+   * - R15, grade, free placement
+     - 2242575
+     - placement at 904.22 ps
+     - +28.4
+     - 0
+     - +25.9
+     - not routed
+     - not routed
+     - 6,982
+     - r15_speed_grade
+   * - R15, grade, sequencer grouped
+     - 2242575
+     - placement at 904.22 ps
+     - +27.2
+     - 0
+     - +26.4
+     - not routed
+     - not routed
+     - 7,125
+     - r15_speed_grade
+   * - R15, grade, release 1.1's grid
+     - 2242575
+     - sign-off, timing, power and drop
+     - +36.8
+     - 0
+     - +10.1
+     - not kept
+     - not judged
+     - not kept
+     - r15_speed_grade
+   * - R15, grade, SRAM mesh
+     - c96a1ad
+     - sign-off, whole
+     - +43.6
+     - 0
+     - +12.3
+     - 0 (14 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 7,246
+     - r15_speed_grade

@@ -4,17 +4,69 @@ Enfield-DLS is the downlink MAC scheduler macro of a small-cell baseband
 chip. In every 0.5 ms slot it ranks up to 256 UEs on the 18 subbands of a
 100 MHz NR carrier by a proportional-fair metric, serves queued HARQ
 retransmissions, assigns the subbands with buffer deduction over up to four
-passes, and streams the grants to downlink PHY control. It is hardened once
-in ASAP7 as `enfield_dls` at 983.04 MHz, with nine metric lanes, 44,183
-placed cells (release 1.1) and seven SRAM macros, and the chip abuts four
-copies in one row.
+passes, and streams the grants to downlink PHY control. It is hardened in
+ASAP7 as `enfield_dls`, with nine metric lanes and seven SRAM macros, in
+two speed grades of one function: release 1.1 at 983.04 MHz (44,183
+placed cells) and release 1.2 at 1105.92 MHz (43,459 placed cells). The
+chip abuts four copies in one row, and either grade drops into it.
 
-![Routed layout of release 1.1 (R13): SRAMs, cells by unit and pins](runs/r13_layout.png)
+![Routed layout of release 1.2 (R15): SRAMs, cells by unit and pins](runs/r15_layout.png)
 
 ## Status
 
-**Release 1.1 is commit de83827 (tag v1.1), the release that the chip
-takes.** It adds the `AVG_SHIFT` register, which makes the averaging
+| Release | Function | core_clk | Commit | Sign-off |
+|---|---|---|---|---|
+| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14) |
+| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14) |
+| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | named by R16 | R15: 29 checks passed, `frozen` and `record` mended since |
+
+The tags v1.0 and v1.1 of the development repository are not carried
+into this one, so each release is named by its commit.
+
+### Release 1.2, the speed grade at 1105.92 MHz
+
+Release 1.2's layout is R15's. The release run of all three releases
+from a clean checkout is R16, and its record names the commit.
+
+Release 1.2 implements release 1.1's logic again, from synthesis of its
+patched RTL to GDS, at a `core_clk` period of 904.22 ps, in its own build
+folder (`build/fast`) with its own constraints
+(`constraints/enfield_dls_fast_func.sdc`), flow settings (`fast/fast.mk`)
+and sign-off configuration (`signoff/enfield_dls_fast.toml`, level
+`enfield_dls_fast`, with the locked limits of the grade). It keeps release
+1.1's outline, pins, pin order and M9 supply straps (plan, section 12).
+Vt swaps in timing repair closed it with 4.7% SLVT cells, with free
+placement and no useful skew, and an M5 and M6 mesh over the
+retransmission-queue SRAM keeps the static drop within the macro's 1.25%
+share. The figures are from R15 (`runs/r15_speed_grade.rst`).
+
+| Target | Specification | Release 1.2 | Run |
+|---|---|---|---|
+| Clock | 1105.92 MHz (904.22 ps) | setup slack +43.6 ps at SS with 5% OCV, TNS 0 | R15 |
+| Hold | SS and FF | +37.8 ps at SS, +12.3 ps at FF | R15 |
+| Shift mode | 100 MHz | setup +3.51 ns, hold +37.8 ps at SS | R15 |
+| SRAM paths (estimates, typical view with 10% derate) | as above | setup +88.3 ps at SS; hold +105.9 ps at SS and +16.1 ps at FF | R15 own check |
+| core_clk insertion at SS | at most 350 ps | 234.2 ps over all 10,273 sinks | R15 own check |
+| core_clk skew at SS | within 80 ps | 40.5 ps over all sinks | R15 own check |
+| Clock slew at TT | at most 60 ps | 26.1 ps | R15 |
+| SLVT share | at most 28% | 4.7% (2,063 of 43,459; 5.2% at placement) | R15 own check |
+| Static IR drop of the macro | at most 1.25% a rail (chip grid 1.25%) | 0.91% (6.4 mV) | R15 |
+| Decision length | at most 4,000 cycles | 2,294 cycles | R15 bench |
+| Outline | 182.25 x 121.50 um (locked goal) | release 1.1's, 22,143.375 um2; 56.7% routed | R15 |
+| Drop-in | release 1.1's ports, pins, pin order, outline, M9 straps | equal (sign-off `frozen` against release 1.1's layout; LEF and pin order against `views_1.1/`) | R15 |
+| Scan | every register on the eight chains, core_clk chains within one flop | 10,331 of 10,331 scan flops; 1,466 to 1,467 and 67 | R15 own check |
+| Equivalence | release 1.1's RTL | 10,335 registers and the outputs proved | R15 |
+| Views | timing models within 10 ps | 2,808 figures within 0.5 ps | R15 own check |
+| Four copies in a row | arrayable | 3 seams with no new DRC marker; straps line up | R15 own check |
+| Routing | M1 to M7, M8 and M9 for the grid | 0 router violations, DRC and LVS clean | R15 |
+| Function | release 1.1's twelve bench runs | pass; gate simulation 24 of 24 | R15 |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines, 99.7% branches; 28 of 30, 20 of 20 | R15 |
+| Power | none | 40.7 mW on the workload at TT, 0.94 mW of it leakage (release 1.1: 36.3 mW) | R15 |
+
+### Release 1.1 at 983.04 MHz
+
+**Release 1.1 is commit de83827, the release that the chip takes at
+983.04 MHz.** It adds the `AVG_SHIFT` register, which makes the averaging
 window of the throughput update programmable (specification, section
 2.9), as a functional ECO on the routed release 1.0 macro (plan, section
 11). The ECO added 726 cells and removed 212, and the outline, pins, clock
@@ -48,26 +100,35 @@ release.
 | Coverage and mutants | 90%, 26 of 30, 14 of 20 | bar met, with the unreachable saturating arm excluded; 28 of 30 and 20 of 20 | R13 |
 | Power | none | 36.3 mW on the workload at TT | R13 |
 
-**Release 1.0 is commit f0ab8fc (tag v1.0) and stays buildable.** Its
+### Release 1.0
+
+**Release 1.0 is commit f0ab8fc and stays buildable.** Its
 RTL, testbench and cases are held unchanged by the lock, and `make
 signoff` signs it off first, with its own configuration
-(`signoff/enfield_dls.toml`), before release 1.1. Its figures are in the
+(`signoff/enfield_dls.toml`), before releases 1.1 and 1.2. Its figures are in the
 R10 and R12 records, and R14 signed it off again from the same clean
 checkout as release 1.1.
 
 ## What is open
 
-- The 59 registers that the ECO added are not on a scan chain.
+- Release 1.1: the 59 registers that its ECO added are not on a scan
+  chain. Release 1.2 puts every scan flop on a chain, those 59 included.
+- All releases: the four flops of the two reset synchronizers that assert
+  asynchronously are on no chain, since the kit has no scan flop with an
+  asynchronous set or reset; `test_mode` bypasses them.
 - No port shows the cycle in which a ring write takes effect, so the rule
   for an `AVG_SHIFT` write at the edge that starts the sweep is covered by
   the model's test and, to within about 1.3 ns, by `test=shift_edge`.
-- Two of the 30 drawn mutants survive the sign-off mutant check in both
-  releases, within its bar. `make mutant-proof` and `make
+- Two of the 30 drawn mutants survive the sign-off mutant check in every
+  release, within its bar; release 1.2 has release 1.1's RTL and bench,
+  and the same two survive. `make mutant-proof` and `make
   eco-mutant-proof` prove both equal to the original design over the
   reachable states. The proof of the ring node's write-data capture holds
   in the functional mode only.
 - Paths at the SRAM pins, power and IR drop rest on the SRAMs' typical
   view and Liberty power. DRC and LVS see the SRAMs as abstracts only.
+- Release 1.2's drop share assumes that the chip grid keeps to 1.25%; the
+  chip's grid analysis must be done again for the faster clock.
 - The DRC deck sampled 50 of the die's 247 windows, and crossings were not
   searched in the shift mode. Both are the sign-off command's own limits.
 
@@ -79,25 +140,29 @@ checkout as release 1.1.
 | `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
 | `model/` | Python reference model, its tests and the case generator |
 | `tb/`, `tests/cases/` | self-checking testbench, SRAM models, generated cases |
-| `constraints/` | `func` and `shift` constraints |
+| `constraints/` | `func` and `shift` constraints; the grade's `func` file sets the period and reads release 1.0's |
 | `flow/`, `tools/` | synthesis, floorplan, grid, scan, placement, tree, routing, GDS, views, ECO stages |
 | `eco/` | release 1.1 patches of the RTL and testbench, its design description and make targets |
-| `views_1.1/` | committed hand-off views of release 1.1, which the chip takes |
+| `fast/` | release 1.2, the speed grade: its make targets, design description and placement trial |
+| `views_1.1/` | committed hand-off views of release 1.1, which the chip takes at 983.04 MHz |
+| `views_1.2/` | committed hand-off views of release 1.2, for the chip at 1105.92 MHz |
 | `views/` | committed hand-off views of release 1.0 |
 | `scripts/` | the project's own checks and the landing script |
-| `signoff/` | sign-off configurations of both releases, locked limits, pending list (empty) |
+| `signoff/` | sign-off configurations of the three releases, locked limits of both levels, pending list (empty) |
 | `runs/` | table of runs, run records, report excerpts, layout pictures |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 tests, the sign-off command's lock, design, bench, coverage and mutant
-checks on both releases, the proofs of the two surviving mutants on both
-releases, the flow through placement with its checks (`check-placed`,
-`check-floorplan`),
-`signoff run --early` on the placed design, the equivalence of the placed
-netlist with the RTL, the scan shift through all eight chains and the
-four-state reset run.
+checks on releases 1.0 and 1.1 and its lock, design and bench checks on
+release 1.2, the proofs of the two surviving mutants on releases 1.0 and
+1.1, the flow through placement with its checks (`check-placed`,
+`check-floorplan`), `signoff run --early` on the placed design, the
+equivalence of the placed netlist with the RTL, the scan shift through
+all eight chains and the four-state reset run; and for release 1.2 its
+flow through placement, `signoff run --early` on it and the equivalence
+of its placed netlist with release 1.1's RTL.
 
 `make signoff` rebuilds every stage of release 1.0 from RTL to GDS and the
 hand-off views, runs the project's checks (clock tree, SRAM paths, SLVT
@@ -105,10 +170,14 @@ share, utilization, pin offsets, scan shift on the routed netlist,
 four-state reset, timing models, four-copy row) and the whole sign-off run
 of release 1.0. It then applies the release 1.1 patches, runs the ECO on
 the routed release 1.0 database, the same checks on the ECO database, and
-the whole sign-off run of release 1.1. It fails if anything fails. `make
-eco-views` writes release 1.1's views and their manifest into
-`build/eco/views/`, and `make eco-views-commit` copies the text views into
-`views_1.1/`.
+the whole sign-off run of release 1.1. Last it builds release 1.2 in
+`build/fast` from synthesis to GDS and views, runs the same checks there
+(with every register on a chain, the chains balanced, and the LEF and pin
+order against release 1.1's) and release 1.2's whole sign-off run. It
+fails if anything fails. `make eco-views` and `make fast-views` write
+release 1.1's and 1.2's views and their manifests into `build/eco/views/`
+and `build/fast/views/`, and `make eco-views-commit` and `make
+fast-views-commit` copy the text views into `views_1.1/` and `views_1.2/`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, place-and-route, simulation and equivalence tools named
