@@ -27,3 +27,17 @@ enfield_dls_eco,setup_slack_ns,0.045045
 enfield_dls_eco,synth_cells,39948
 enfield_dls_eco,timed_endpoints,42170
 enfield_dls_eco,wire_length_um,271195
+enfield_dls_fast,bench_decision_cycles,2294
+enfield_dls_fast,cell_area_um2,7246.32
+enfield_dls_fast,core_area_um2,21751.5
+enfield_dls_fast,die_area_um2,22143.4
+enfield_dls_fast,excepted_endpoints,3916
+enfield_dls_fast,exceptions,10
+enfield_dls_fast,hold_slack_ns,0.01234
+enfield_dls_fast,max_delays_ns,10.9042
+enfield_dls_fast,period_ns,0.90422
+enfield_dls_fast,power_mw,40.7087
+enfield_dls_fast,setup_slack_ns,0.043595
+enfield_dls_fast,synth_cells,40198
+enfield_dls_fast,timed_endpoints,42288
+enfield_dls_fast,wire_length_um,262459
