@@ -237,3 +237,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,246
      - r15_speed_grade
+   * - R16, release 1.2
+     - fdeb837
+     - three releases, sign-off, whole; release 1.2, release
+     - +43.6
+     - 0
+     - +12.3
+     - 0 (14 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 7,246
+     - r16_release

@@ -16,17 +16,24 @@ chip abuts four copies in one row, and either grade drops into it.
 
 | Release | Function | core_clk | Commit | Sign-off |
 |---|---|---|---|---|
-| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14) |
-| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14) |
-| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | named by R16 | R15: 29 checks passed, `frozen` and `record` mended since |
+| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14 and R16) |
+| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16) |
+| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
 
 ### Release 1.2, the speed grade at 1105.92 MHz
 
-Release 1.2's layout is R15's. The release run of all three releases
-from a clean checkout is R16, and its record names the commit.
+**Release 1.2 is commit fdeb837, the release that the chip takes at
+1105.92 MHz.** From a clean checkout of fdeb837 with an empty build
+folder, `make signoff` signed off all three releases in 60.3 minutes
+(release 1.0 with 30 checks passed, releases 1.1 and 1.2 with 31 each),
+and every project check passed on all three databases; `signoff run
+signoff/enfield_dls_fast.toml --release` then ended in **SIGNOFF PASS**
+with nothing open (R16, `runs/r16_release.rst`). R16 rebuilt the layouts
+of R12, R13 and R15 file for file, so the figures below, from R15, are
+those of the release. Later commits add records only.
 
 Release 1.2 implements release 1.1's logic again, from synthesis of its
 patched RTL to GDS, at a `core_clk` period of 904.22 ps, in its own build
