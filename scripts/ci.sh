@@ -31,6 +31,47 @@ step() {
     grep -E "^(PASS|FAIL|SIGNOFF|figures:)" "$log_dir/$name.log" | tail -12 || true
 }
 
+# A step that runs beside the others, on a core of its own; collect
+# waits for each and counts it like any other step. A step that leaves
+# no verdict fails.
+bg_pids=()
+bg_names=()
+step_bg() {
+    local name=$1
+    shift
+    rm -f "$log_dir/$name.verdict"
+    (
+        start=$SECONDS
+        if "$@" > "$log_dir/$name.log" 2>&1; then
+            echo "PASS $name ($((SECONDS - start)) s, in the background)"
+        else
+            echo "FAIL $name ($((SECONDS - start)) s, in the background)"
+        fi > "$log_dir/$name.verdict"
+    ) &
+    bg_pids+=($!)
+    bg_names+=("$name")
+}
+
+collect() {
+    local index name verdict
+    for index in "${!bg_pids[@]}"; do
+        wait "${bg_pids[$index]}"
+        name=${bg_names[$index]}
+        echo "=== $name"
+        verdict=$(cat "$log_dir/$name.verdict" 2>/dev/null || true)
+        if [[ $verdict == PASS* ]]; then
+            passed=$((passed + 1))
+            echo "$verdict"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "${verdict:-FAIL $name (no verdict)}"
+            tail -40 "$log_dir/$name.log"
+        fi
+        grep -E "^(PASS|FAIL|SIGNOFF|figures:)" "$log_dir/$name.log" | tail -12 || true
+    done
+}
+
 # Model and cases
 step model python3 -m pytest -q model
 
@@ -47,9 +88,10 @@ step eco-function signoff run signoff/enfield_dls_eco.toml --only lock,design,be
 step fast-function signoff run signoff/enfield_dls_fast.toml --only lock,design,bench \
     --out build/signoff-ci-fast
 
-# Proofs that the two surviving mutants change no output
-step mutant-proof make mutant-proof
-step eco-mutant-proof make eco-mutant-proof
+# Proofs that the two surviving mutants change no output. Each takes a
+# single core for several minutes, so both run beside the steps below.
+step_bg mutant-proof make mutant-proof
+step_bg eco-mutant-proof make eco-mutant-proof
 
 # Flow through global placement, with its own checks
 step place make place THREADS="$threads"
@@ -67,6 +109,9 @@ step fast-equivalence make fast-equivalence THREADS="$threads"
 step equivalence make equivalence THREADS="$threads"
 step scan make scan-check THREADS="$threads"
 step reset make reset-check THREADS="$threads"
+
+# The steps that ran in the background
+collect
 
 # Verdict
 if [ "$failed" -gt 0 ]; then
