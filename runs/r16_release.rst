@@ -91,3 +91,8 @@ project lists no fault of its own); for release 1.0 also ``frozen``. Left
 to the command's sampling or estimates, as before: DRC on 50 of 247
 windows, the SRAMs as abstracts in DRC and LVS, and their typical views in
 timing and power.
+
+The landing checks ran after the release on clean clones with an empty
+home folder: on 1d8e5dd (the R16 record) 17 steps passed in 20.8
+minutes, and on 92419ff, which runs the two mutant proofs beside the
+other steps, 17 passed in 12.0 minutes.

@@ -33,7 +33,10 @@ and every project check passed on all three databases; `signoff run
 signoff/enfield_dls_fast.toml --release` then ended in **SIGNOFF PASS**
 with nothing open (R16, `runs/r16_release.rst`). R16 rebuilt the layouts
 of R12, R13 and R15 file for file, so the figures below, from R15, are
-those of the release. Later commits add records only.
+those of the release. Later commits add records and run the landing
+script's two proof steps side by side; no design, flow or configuration
+file changed after fdeb837. CI (`.ci/run`, 17 steps) passed on a clean
+clone of 92419ff in 12.0 minutes.
 
 Release 1.2 implements release 1.1's logic again, from synthesis of its
 patched RTL to GDS, at a `core_clk` period of 904.22 ps, in its own build
