@@ -111,7 +111,10 @@ eco: $(FINAL_DEF) flow/eco.tcl
 # Layout checks and sign-off
 # ----------------------------------------------------------------------------
 
-OUTLINE_USED = $(firstword $(wildcard flow/outline.tcl) $(OUTLINE))
+OUTLINE_USED = $(firstword $(OUTLINE_FILE) $(wildcard flow/outline.tcl) $(OUTLINE))
+# A level's own routed utilization cap (the compact derivative's); empty
+# for releases 1.0 to 1.2, which keep the check's 65%.
+UTILIZATION_CAP ?=
 
 CLOCK_TREE_CHECK  = $(PNR_RUN) scripts/clock_tree_check.tcl > $(FLOW_DIR)/logs/10_clock_tree_check.log 2>&1 \
                     && grep "^clock_tree_check:" $(FLOW_DIR)/logs/10_clock_tree_check.log \
@@ -122,7 +125,7 @@ SRAM_PATHS        = for corner in slow fast; do \
                       || { tail -3 $(FLOW_DIR)/logs/10_sram_paths_$$corner.log; exit 1; }; \
                     done
 SLVT_CHECK        = python3 scripts/slvt_share.py $(FINAL_DEF)
-UTILIZATION_CHECK = python3 scripts/core_utilization.py $(FINAL_DEF) $(OUTLINE_USED)
+UTILIZATION_CHECK = python3 scripts/core_utilization.py $(FINAL_DEF) $(OUTLINE_USED) $(if $(UTILIZATION_CAP),--cap $(UTILIZATION_CAP))
 PIN_OFFSET_CHECK  = python3 scripts/pin_offsets.py $(FINAL_DEF) $(FLOW_DIR)/pin_order.csv
 
 .PHONY: layout-checks clock-tree-check sram-paths slvt-check utilization-check pin-offset-check

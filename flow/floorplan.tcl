@@ -16,8 +16,15 @@ read_sdc $func_sdc
 # ----------------------------------------------------------------------------
 
 # A committed outline wins over the one computed from this netlist.
+# OUTLINE_FILE names a level's own committed outline (the compact
+# derivative's); it is unset for releases 1.0 to 1.2.
 set outline flow/outline.tcl
-if {![file exists $outline]} {
+if {[info exists ::env(OUTLINE_FILE)] && $::env(OUTLINE_FILE) ne ""} {
+    set outline $::env(OUTLINE_FILE)
+    if {![file exists $outline]} {
+        error "floorplan: no outline file $outline"
+    }
+} elseif {![file exists $outline]} {
     set outline $flow_dir/outline.tcl
 }
 source $outline
@@ -58,6 +65,15 @@ proc master_size {master_name} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
+
+# MACRO_PLACEMENT names a level's own SRAM placement (the compact
+# derivative's), which sets channel, halo and band_y as below; it is unset
+# for releases 1.0 to 1.2, which place the SRAMs here.
+set macro_placement [expr {[info exists ::env(MACRO_PLACEMENT)] ? $::env(MACRO_PLACEMENT) : ""}]
+if {$macro_placement ne ""} {
+    puts "floorplan: SRAMs placed by $macro_placement"
+    source $macro_placement
+} else {
 
 # The pins of every fakeram lie on its west edge in R0. Each pair faces a
 # shared channel: the western macro is mirrored (MY) and the eastern one is
@@ -111,6 +127,7 @@ place_macro -macro_name $bsr_east -orientation R0 \
 set rtx_x [expr {$core_x0 + ($core_width - $rtx_width) / 2.0}]
 set rtx_y [expr {2.16 * round(($core_y0 + 0.18 * $core_height) / 2.16)}]
 place_macro -macro_name $rtx -orientation R0 -location [list $rtx_x $rtx_y]
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

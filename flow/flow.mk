@@ -13,6 +13,12 @@ TOP_PARAMETERS ?= $(if $(LANES),LANES=$(LANES))
 SLVT_REPAIR    ?= 0
 FUNC_SDC       ?= constraints/enfield_dls_func.sdc
 GRADE_ENV      ?=
+# A level's own committed outline, the outline script's options and the
+# level's floorplan scripts (the compact derivative's); empty for releases
+# 1.0 to 1.2, which read flow/outline.tcl.
+OUTLINE_FILE   ?=
+OUTLINE_ARGS   ?=
+LEVEL_INPUTS   ?=
 # The speed grade's constraints are inputs of its own stages alone, so that
 # a change to them leaves releases 1.0 and 1.1 built.
 SDC_FILES       = $(sort $(FUNC_SDC) $(filter-out constraints/enfield_dls_fast_%,$(wildcard constraints/*.sdc)))
@@ -47,10 +53,11 @@ $(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 
 # The outline follows the netlist until it is frozen in flow/outline.tcl.
 $(OUTLINE): $(NETLIST) flow/outline.py flow/netlist.py
-	python3 flow/outline.py $(NETLIST) $@
+	python3 flow/outline.py $(NETLIST) $@ $(OUTLINE_ARGS)
 
 $(FLOORPLAN): $(NETLIST) $(OUTLINE) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl \
-              flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk $(wildcard flow/outline.tcl)
+              flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk $(if $(OUTLINE_FILE),$(OUTLINE_FILE),$(wildcard flow/outline.tcl)) \
+              $(LEVEL_INPUTS)
 	mkdir -p $(FLOW_DIR)/logs
 	$(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/logs/2_floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/2_floorplan.log; exit 1; }
 
@@ -59,7 +66,7 @@ $(FLOORPLAN): $(NETLIST) $(OUTLINE) $(SDC_FILES) flow/setup.tcl flow/floorplan.t
 # ----------------------------------------------------------------------------
 
 $(PLACED): $(FLOORPLAN) $(SDC_FILES) flow/setup.tcl flow/constraints.tcl flow/place.tcl flow/scan_stitch.tcl \
-           flow/timing.tcl tools/tools.mk
+           flow/spare_cells.tcl flow/timing.tcl tools/tools.mk
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/3_place.log; exit 1; }
 

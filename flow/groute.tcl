@@ -18,6 +18,16 @@ file mkdir $flow_dir/reports
 # stay on M4 to M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# GROUTE_ADJUST (the compact derivative) gives layers or ranges their own
+# share of tracks held back for detailed routing, as RANGE:SHARE items
+# parted by commas; it is unset for releases 1.0 to 1.2.
+if {[info exists ::env(GROUTE_ADJUST)] && $::env(GROUTE_ADJUST) ne ""} {
+    foreach item [split $::env(GROUTE_ADJUST) ,] {
+        lassign [split $item :] layers share
+        puts "groute: $layers holds back $share of its tracks"
+        set_global_routing_layer_adjustment $layers $share
+    }
+}
 global_route -congestion_report_file $flow_dir/reports/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

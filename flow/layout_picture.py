@@ -57,6 +57,7 @@ lane_colours = ["#08306b", "#6baed6", "#08519c", "#9ecae1", "#2171b5",
                 "#4a6fe3", "#3f007d", "#7f7fd5", "#4292c6"]
 spare_colours = ["#e7298a", "#66a61e", "#e6ab02", "#a6761d", "#1b9e77", "#7570b3"]
 other_colour = "#ff00ff"
+spare_group_colour = "#00e000"
 
 input_colour = "#c00000"
 output_colour = "#006400"
@@ -72,6 +73,8 @@ wrapper_names = re.compile(r"^u_\w+_mem\d*$")
 
 def unit_of(name):
     first = re.split(r"[./]", name.replace("\\", ""))[0]
+    if first.startswith("spare_"):
+        return "spare"
     if re.match(r"^u_lane\[\d+\]$", first):
         return first
     if first in ("u_core_rst", "u_ring_rst"):
@@ -284,9 +287,11 @@ legend = [[key, label, colour] for key, label, colour in units]
 known = set(colours) | {"lanes"}
 for index, unit in enumerate(sorted(unit for unit in cells
                                     if unit not in known and not unit.startswith("u_lane["))):
-    colour = other_colour if unit == "other" else spare_colours[index % len(spare_colours)]
+    colour = other_colour if unit == "other" else spare_group_colour if unit == "spare" \
+        else spare_colours[index % len(spare_colours)]
     colours[unit] = colour
-    legend.append([unit, "other cells" if unit == "other" else unit, colour])
+    label = {"other": "other cells", "spare": "spare-cell groups (spare_*)"}.get(unit, unit)
+    legend.append([unit, label, colour])
 
 # ----------------------------------------------------------------------------
 # Die, cells and SRAMs

@@ -26,7 +26,20 @@ if {[info exists ::env(PLACE_GROUPS)] && $::env(PLACE_GROUPS) ne ""} {
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -density 0.55 -skip_io
+# PLACE_DENSITY is a level's own target density (the compact derivative's);
+# releases 1.0 to 1.2 place at 0.55.
+set density 0.55
+if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+    set density $::env(PLACE_DENSITY)
+}
+puts "place: target density $density"
+global_placement -density $density -skip_io
+
+# SPARE_CELLS=1 (the compact derivative) adds the spare-cell groups before
+# the chains are stitched, so that the spare flops join them.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne "" && $::env(SPARE_CELLS)} {
+    source flow/spare_cells.tcl
+}
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
@@ -43,7 +56,14 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
     -buffer_name test_mode_port_buffer -net_name test_mode_buffered
 
 # Timing-driven placement again, now that the chains and port buffers are in.
-global_placement -density 0.55 -skip_io -incremental -timing_driven
+# The pins are placed, so PLACE_ROUTABILITY=1 (the compact derivative) drops
+# -skip_io, under which the placer sets timing and congestion aside, and
+# asks for routability-driven placement.
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY) ne "" && $::env(PLACE_ROUTABILITY)} {
+    global_placement -density $density -incremental -timing_driven -routability_driven
+} else {
+    global_placement -density $density -skip_io -incremental -timing_driven
+}
 estimate_parasitics -placement
 repair_design
 
