@@ -7,12 +7,22 @@
 
 Usage: check_floorplan.py --floorplan 1_floorplan.def --placed 2_place.def
                           [--limits signoff/enfield_dls.limits.toml]
+                          [--outline OUTLINE.tcl] [--macro-script FILE] [--sram-mesh]
+
+--outline holds the floorplan to the utilization that the outline script
+wrote there, in place of 54% (the compact derivative's). --macro-script
+names the file that sets the SRAM halo (default flow/floorplan.tcl).
+--sram-mesh allows supply straps on M5 and M6 over the SRAMs and their
+halos, where the SRAM mesh lies. --queue-near UNIT UM holds the
+retransmission queue's centre to within UM of the mean place of UNIT's
+cells, in R0 or MY, in place of release 1.0's south middle.
 
 Every check prints PASS or FAIL with its figure; the script exits 1 on any
 failure and on any input that is missing or cannot be read.
 """
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -31,6 +41,7 @@ PAIRS = {"fakeram_256x128": "west", "fakeram_256x64": "east", "fakeram7_256x32":
 QUEUE = "fakeram7_64x28"
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 STACK_PAD_UM = 2.0
+MESH_LAYERS = {"M5", "M6"}
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 LEFS = ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")]
@@ -148,6 +159,7 @@ def read_def(path):
     design["nets"] = nets
 
     supply = defaultdict(float)
+    segments = defaultdict(list)
     for layer, coordinates in re.findall(r"(?:ROUTED|NEW) (M\d) \d+ [^(]*((?:\( [^)]* \) ?)+)", parts["SPECIALNETS"]):
         points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", coordinates)
         if len(points) < 2:
@@ -157,7 +169,9 @@ def read_def(path):
         y1 = y0 if y1 == "*" else y1
         length = (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / scale
         supply[layer] = max(supply[layer], length)
+        segments[layer].append((int(x0) / scale, int(y0) / scale, int(x1) / scale, int(y1) / scale, length))
     design["supply"] = supply
+    design["supply_segments"] = segments
     return design
 
 
@@ -182,7 +196,7 @@ def macro_box(component, masters):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_utilization(design, masters):
+def check_utilization(design, masters, target=UTILIZATION):
     x0, y0, x1, y1 = core_box(design)
     cells = 0.0
     for component in design["components"].values():
@@ -194,8 +208,8 @@ def check_utilization(design, masters):
         width, height = masters[master]["size"]
         cells += width * height
     utilization = 100.0 * cells / ((x1 - x0) * (y1 - y0))
-    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           "%.2f%% of the core at the floorplan (target %.0f +- %.0f)" % (utilization, UTILIZATION, UTILIZATION_TOLERANCE))
+    report("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+           "%.2f%% of the core at the floorplan (target %.2f +- %.0f)" % (utilization, target, UTILIZATION_TOLERANCE))
 
 
 def check_outline(design):
@@ -214,7 +228,16 @@ def pin_edge(component, box):
     return box[0] if component["orient"] == "N" else box[2] if component["orient"] == "FN" else None
 
 
-def check_macros(design, masters, halo):
+def unit_centre(design, unit):
+    """Mean place of the cells of one unit (instance name prefix)."""
+    points = [(item["x"], item["y"]) for name, item in design["components"].items()
+              if name.replace("\\", "").startswith(unit + ".") and item["x"] is not None]
+    if not points:
+        raise InputError("no placed cell of %s" % unit)
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)), len(points)
+
+
+def check_macros(design, masters, halo, queue_near=None):
     components = design["components"]
     macros = {name: item for name, item in components.items() if is_macro(item["master"], masters)}
     if len(macros) != 7:
@@ -240,9 +263,17 @@ def check_macros(design, masters, halo):
     if len(queue) == 1:
         box = macro_box(queue[0], masters)
         centre = ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
-        south_middle = abs(centre[0] - middle_x) < (x1 - x0) / 6.0 and centre[1] < (y0 + y1) / 2.0
-        report("retransmission_queue", south_middle and queue[0]["orient"] == "N",
-               "centre (%.1f, %.1f), %s" % (centre[0], centre[1], queue[0]["orient"]))
+        if queue_near:
+            unit, limit = queue_near
+            (unit_x, unit_y), count = unit_centre(design, unit)
+            distance = math.hypot(centre[0] - unit_x, centre[1] - unit_y)
+            report("retransmission_queue", distance <= limit and queue[0]["orient"] in ("N", "FN"),
+                   "centre (%.1f, %.1f), %s, %.1f um from the mean place of %d cells of %s (limit %.0f)" % (
+                       centre[0], centre[1], queue[0]["orient"], distance, count, unit, limit))
+        else:
+            south_middle = abs(centre[0] - middle_x) < (x1 - x0) / 6.0 and centre[1] < (y0 + y1) / 2.0
+            report("retransmission_queue", south_middle and queue[0]["orient"] == "N",
+                   "centre (%.1f, %.1f), %s" % (centre[0], centre[1], queue[0]["orient"]))
     else:
         report("retransmission_queue", False, "%d instances of %s" % (len(queue), QUEUE))
     return macros
@@ -352,7 +383,7 @@ def check_scan(design, masters):
             master = components[driver[0]]["master"]
             if master.startswith("ICG"):
                 net = pin_nets.get((driver[0], "CLK"))
-            elif re.match(r"(BUF|INV|HB)", master):
+            elif re.match(r"(BUF|INV|CKINV|HB)", master):
                 net = pin_nets.get((driver[0], "A"))
             else:
                 return None
@@ -399,7 +430,7 @@ def check_scan(design, masters):
                 master = components[inst]["master"]
                 if pin == "SI" and inst in scan_flops:
                     found_pins.append(inst)
-                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                elif re.match(r"(BUF|INV|CKINV|HB)", master) and pin == "A":
                     queue.append(pin_nets.get((inst, "Y")))
         return found_pins, found_ports
 
@@ -467,7 +498,13 @@ def layer_number(name):
     return int(name[1:])
 
 
-def check_layers(design, limits):
+def inside_any(segment, boxes, margin):
+    x0, y0, x1, y1 = segment[:4]
+    return any(min(x0, x1) >= box[0] - margin - 1e-6 and max(x0, x1) <= box[2] + margin + 1e-6 and
+               min(y0, y1) >= box[1] - margin - 1e-6 and max(y0, y1) <= box[3] + margin + 1e-6 for box in boxes)
+
+
+def check_layers(design, limits, mesh_boxes=None, halo=0.0):
     routing = limits.get("routing")
     if not routing or "top_layer" not in routing or "top_supply_layer" not in routing:
         raise InputError("the limits file has no [routing] top_layer and top_supply_layer")
@@ -484,7 +521,11 @@ def check_layers(design, limits):
         problems.append("grid stripes on %s with pins on %s" % (sorted(stripes), pins))
     for layer, length in sorted(design["supply"].items()):
         if layer not in SUPPLY_LAYERS and length > STACK_PAD_UM:
-            problems.append("supply wire of %.1f um on %s" % (length, layer))
+            long_wires = [segment for segment in design["supply_segments"][layer] if segment[4] > STACK_PAD_UM]
+            if mesh_boxes is not None and layer in MESH_LAYERS:
+                long_wires = [segment for segment in long_wires if not inside_any(segment, mesh_boxes, halo)]
+            if long_wires:
+                problems.append("supply wire of %.1f um on %s" % (max(segment[4] for segment in long_wires), layer))
         if layer_number(layer) > layer_number(top_supply):
             problems.append("supply wire on %s" % layer)
     for name, pin in design["pins"].items():
@@ -504,22 +545,31 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--limits", default="signoff/enfield_dls.limits.toml")
+    parser.add_argument("--outline")
+    parser.add_argument("--macro-script", default="flow/floorplan.tcl")
+    parser.add_argument("--sram-mesh", action="store_true")
+    parser.add_argument("--queue-near", nargs=2, metavar=("UNIT", "UM"))
     arguments = parser.parse_args()
     try:
         limits = tomllib.loads(read_text(arguments.limits))
         masters = read_lef([os.path.join(PLATFORM, name) for name in LEFS])
-        halo = float(flow_setting("flow/floorplan.tcl", r"^set halo\s+([\d.]+)")[0])
+        halo = float(flow_setting(arguments.macro_script, r"^set halo\s+([\d.]+)")[0])
+        target = UTILIZATION
+        if arguments.outline:
+            target = 100.0 * float(flow_setting(arguments.outline, r"^set utilization\s+([\d.]+)")[0])
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
 
         print("floorplan %s, placed %s" % (arguments.floorplan, arguments.placed))
-        check_utilization(floorplan, masters)
+        check_utilization(floorplan, masters, target)
         check_outline(placed)
-        macros = check_macros(placed, masters, halo)
+        queue_near = (arguments.queue_near[0], float(arguments.queue_near[1])) if arguments.queue_near else None
+        macros = check_macros(placed, masters, halo, queue_near)
         check_keepouts(placed, masters, macros, halo)
         check_pins(placed, masters, macros)
         check_scan(placed, masters)
-        check_layers(placed, limits)
+        mesh_boxes = [macro_box(item, masters) for item in macros.values()] if arguments.sram_mesh else None
+        check_layers(placed, limits, mesh_boxes, halo)
     except (InputError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print("FAIL input                      %s" % error)
         return 1

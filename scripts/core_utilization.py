@@ -5,11 +5,12 @@
 # ----------------------------------------------------------------------------
 """Holds the final DEF to the outline that the floorplan was made from.
 
-Usage: core_utilization.py FINAL.def OUTLINE.tcl
+Usage: core_utilization.py FINAL.def OUTLINE.tcl [--cap PERCENT]
 
 The die and the core must be the outline's. Utilization counts standard
 cells, taps and SRAMs over the core, without fillers and decap cells, and
-must stay under the cap that leaves room for an ECO. Exits 1 on any failure
+must stay under the cap that leaves room for an ECO: 65% unless --cap names
+a level's own (the compact derivative's). Exits 1 on any failure
 and when an input is missing or unreadable.
 """
 
@@ -54,6 +55,14 @@ def read_outline(path):
 
 
 def main(arguments):
+    cap = UTILIZATION_CAP
+    if len(arguments) == 4 and arguments[2] == "--cap":
+        try:
+            cap = float(arguments[3])
+        except ValueError:
+            print("core_utilization: FAIL, --cap takes a number, not %s" % arguments[3])
+            return 1
+        arguments = arguments[:2]
     if len(arguments) != 2:
         print(__doc__)
         return 1
@@ -90,13 +99,13 @@ def main(arguments):
 
     used = sum(areas[master] for master in masters if not FILL.match(master))
     utilization = 100.0 * used / (outline["core_width"] * outline["core_height"])
-    if utilization > UTILIZATION_CAP:
-        problems.append("utilization %.1f%% over the cap of %.0f%%" % (utilization, UTILIZATION_CAP))
+    if utilization > cap:
+        problems.append("utilization %.1f%% over the cap of %.0f%%" % (utilization, cap))
 
     verdict = "FAIL" if problems else "PASS"
     print("core_utilization: %s, %.1f%% of the %.2f x %.2f um core (outline %.1f%%, cap %.0f%%)%s"
           % (verdict, utilization, outline["core_width"], outline["core_height"], 100 * outline["utilization"],
-             UTILIZATION_CAP, "; " + "; ".join(problems) if problems else ""))
+             cap, "; " + "; ".join(problems) if problems else ""))
     return 1 if problems else 0
 
 
