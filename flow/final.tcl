@@ -18,6 +18,12 @@ file mkdir $final_dir $flow_dir/reports
 # Decap and filler cells close every row; the taps stay where the
 # floorplan put them. Decap cells carry M1 of their own, so the router's
 # checker runs again once they are in.
+# Placement blockages (the compact derivative's pin strips) keep cells off
+# during placement only; they go here, so that fill closes every row and
+# each n-well reaches a tap.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement

@@ -28,6 +28,9 @@ if {[info exists ::env(GROUTE_ADJUST)] && $::env(GROUTE_ADJUST) ne ""} {
         set_global_routing_layer_adjustment $layers $share
     }
 }
+# The router writes the report only where congestion is left, so one from
+# an earlier run goes first.
+file delete -force $flow_dir/reports/groute_congestion.rpt
 global_route -congestion_report_file $flow_dir/reports/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
