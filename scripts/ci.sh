@@ -105,6 +105,18 @@ step fast-place make fast-place THREADS="$threads"
 step fast-early make fast-early THREADS="$threads"
 step fast-equivalence make fast-equivalence THREADS="$threads"
 
+# Release 1.3, the compact derivative: lock, design and bench of its
+# configuration, its flow through global placement with the placed-design,
+# floorplan and spare-cell checks, --early on its placed DEF (beside the
+# steps below) and the placed netlist against release 1.1's RTL
+step compact-function signoff run signoff/enfield_dls_compact.toml --only lock,design,bench \
+    --out build/signoff-ci-compact
+step compact-place make compact-place THREADS="$threads"
+step_bg compact-early make compact-early THREADS="$threads"
+step compact-placed make compact-check-placed THREADS="$threads"
+step compact-floorplan make compact-check-floorplan THREADS="$threads"
+step compact-equivalence make compact-equivalence THREADS="$threads"
+
 # Equivalence, scan shift and four-state reset
 step equivalence make equivalence THREADS="$threads"
 step scan make scan-check THREADS="$threads"

@@ -30,6 +30,10 @@ VIEWS = [
     ("enfield_dls_shift.sdc", "constraints", "mode shift"),
     ("pin_order.csv", "pin order", "-"),
 ]
+# Listed when present: only a level with spare cells (release 1.3) has it.
+OPTIONAL = [
+    ("spare_cells.csv", "spare-cell map", "-"),
+]
 
 
 def digest(path):
@@ -59,11 +63,14 @@ def main(arguments):
              "# The kit's extraction rules hold one RC corner, so the three SPEF files are one extraction.",
              "%-24s %-15s %-17s %12s  %s" % ("file", "kind", "corner or mode", "bytes", "sha256")]
     missing = []
-    for name, kind, condition in VIEWS:
+    listed = 0
+    optional = [view for view in OPTIONAL if os.path.isfile(os.path.join(folder, view[0]))]
+    for name, kind, condition in VIEWS + optional:
         path = os.path.join(folder, name)
         if not os.path.isfile(path):
             missing.append(name)
             continue
+        listed += 1
         lines.append("%-24s %-15s %-17s %12d  %s"
                      % (name, kind, condition, os.path.getsize(path), digest(path)))
     if missing:
@@ -71,7 +78,7 @@ def main(arguments):
         return 1
     with open(os.path.join(folder, "MANIFEST.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("view_manifest: %d views listed in %s/MANIFEST.txt" % (len(VIEWS), folder))
+    print("view_manifest: %d views listed in %s/MANIFEST.txt" % (listed, folder))
     return 0
 
 
