@@ -345,3 +345,68 @@ that covers it.
      - Release 1.0 and 1.1 rebuilt byte for byte (R15); ``rebuilt`` of
        both and release 1.1's ``frozen`` in the same ``make signoff``
        (R16)
+
+6 Release 1.3 findings
+======================
+
+The findings below were raised against the compact derivative (plan,
+section 13) before its flow was written. Each has its fix and the check
+or run that covers it.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-01
+     - Spare flops with their clock pins tied and off the chains are
+       unclocked registers: the scan stitch after the first global
+       placement stops on a scan flop clocked by neither ``core_clk`` nor
+       ``ring_clk``, timing setup lists their clock pins as unclocked and
+       their D, SI and SE pins as unconstrained endpoints (the
+       placed-design check, ``--early`` and the sign-off constraint check
+       fail), and the scan checks that demand every scan flop on a chain
+       count them off the chains.
+     - high
+     - The spare flops (``flow/spare_cells.tcl``) have their D pins on
+       their group's tie cell, their clock pins on the ``core_clk`` net
+       before the tree is built and SE on ``scan_en``; they are created
+       after the first global placement and before the stitch, which
+       puts them on the chains. They are placed FIRM but not marked
+       do-not-touch. The spare gates keep tied inputs and open outputs
+       and are FIRM and do-not-touch.
+     - Placed-design check, floorplan check and ``--early`` of the level
+       in CI; the sign-off ``structure``, ``constrained`` and ``clocks``
+       checks; ``scripts/spare_cells.py check`` (every spare flop on
+       ``core_clk``, ``scan_en`` and a chain); scan shift on the routed
+       netlist with every register on a chain and the chains within one
+       flop (R17)
+   * - CD-02
+     - Placement of releases 1.0 to 1.2 targets a density of 0.55. In the
+       compact core about 6,800 um2 of cells go into about 11,080 um2 of
+       free rows, a uniform density of 0.61, so the global placer stops
+       before congestion can be judged.
+     - low
+     - The level has its own starting density, 0.70 (``PLACE_DENSITY``),
+       which is unset, and so 0.55, for the other releases.
+     - Flow through placement of the level in CI; releases 1.0, 1.1 and
+       1.2 rebuilt with byte-identical routed DEFs and netlists (R17)
+   * - CD-03
+     - A 3:2 outline whose width is a whole number of 4.05 um strap
+       pitches cannot meet 70% starting utilization within the floorplan
+       check's one point: at about 6,800 + 5,003 um2 the candidates give
+       68.8% (162.00 x 108.00 um) and 72.4% (157.95 x 105.30 um).
+     - low
+     - The outline script's strap rule (``flow/outline.py --utilization
+       0.70 --width-pitch 4.05``) takes the smallest such outline at no
+       more than 70%, 162.00 x 108.00 um, from the level's synthesized
+       netlist (68.57%); the file is committed as
+       ``compact/outline.tcl`` and the floorplan check holds the level to
+       the utilization written there.
+     - Floorplan check of the level in CI (68.57% against 68.57 +- 1);
+       the ``die_area_um2`` goal in sign-off (17,496 um2 against at most
+       17,714.7)

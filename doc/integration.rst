@@ -10,14 +10,18 @@ Enfield-DLS integration notes
 
 These notes cover release 1.1, which the chip takes at 983.04 MHz,
 release 1.2, the speed grade of the same function for the chip variant
-whose ``core_clk`` runs at 1105.92 MHz, and release 1.0, which stays
-buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO on the
+whose ``core_clk`` runs at 1105.92 MHz, release 1.3, the compact
+derivative of the same function at 983.04 MHz, and release 1.0, which
+stays buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO on the
 routed release 1.0 macro, and keeps its outline, pins and supply straps.
 Release 1.2 implements release 1.1's logic again from synthesis to GDS
 at the faster clock, and keeps release 1.1's outline, pins, pin order
-and M9 supply straps, so it drops into the same row of four. The figures
-of release 1.0 come from run R10 of the run records, those of release
-1.1 from run R13 and those of release 1.2 from run R15.
+and M9 supply straps, so it drops into the same row of four. Release 1.3
+implements release 1.1's logic again from synthesis to GDS in a smaller
+outline, with spare cells; it is not a drop-in, and the chip places the
+row again from its LEF. The figures of release 1.0 come from run R10 of
+the run records, those of release 1.1 from run R13, those of release
+1.2 from run R15 and those of release 1.3 from run R17.
 
 1 Placement and abutment
 ========================
@@ -35,11 +39,47 @@ and the grant stream leaves on the south edge. Clocks and resets enter on
 the north edge, ``core_clk`` at its middle. The test ports are on the
 south edge. The pin order file gives every pin's edge, layer and offset.
 
+Release 1.3 is 162.00 x 108.00 um (17,496 um2, 79% of release 1.1's
+22,143.4 um2), so its row of four is 648.00 um wide against 729.00 um, at
+an x pitch of 162.00 um, and 13.5 um lower. Its pins keep the same edges,
+layers, order and 0.48 um pitch, at new offsets from the die's lower
+left corner (``views_1.3/pin_order.csv``):
+
+.. list-table:: Pin rows of release 1.3 and release 1.1 (offsets in um)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Release 1.3
+     - Release 1.1
+   * - North: ``ingest_*``, clocks, resets
+     - 135
+     - M5
+     - x = 48.828 to 113.148, ``core_clk`` at 80.988
+     - x = 58.956 to 123.276
+   * - South: ``scan_en``, ``test_mode``, scan and grant ports
+     - 85
+     - M5
+     - x = 60.828 to 101.148
+     - x = 70.956 to 111.276
+   * - West: ``strobe_in``, ``ring_in_*``
+     - 10
+     - M4
+     - y = 4.572 to 8.892
+     - y = 7.836 to 12.156
+   * - East: ``strobe_out``, ``ring_out_*``
+     - 10
+     - M4
+     - y = 4.572 to 8.892, as on the west edge
+     - y = 7.836 to 12.156
+
 A row of four copies was built from the macro's GDS and the kit's DRC
 deck was run on 4 um either side of each of the three seams (``make
 array-check``). The seams add no marker that the single macro's west and
 east edges do not have, and the supply straps of neighbours line up as
-section 6 states.
+section 6 states. The same check passed on a row of four release 1.3
+copies at its own width.
 
 2 Hand-off views
 ================
@@ -50,10 +90,13 @@ database into ``build/eco/views/``, ``make fast-views`` builds release
 into ``build/flow/views/``. In each folder ``MANIFEST.txt`` names every
 file, its corner or mode, its SHA-256 and the commit. The text views are
 committed, release 1.1's in ``views_1.1/``, release 1.2's in
-``views_1.2/`` and release 1.0's in ``views/``, and each release's
-sign-off run checks that its committed views equal the ones just built.
-The chip takes ``views_1.1/`` at 983.04 MHz and ``views_1.2/`` at
-1105.92 MHz.
+``views_1.2/``, release 1.3's in ``views_1.3/`` (``make compact-views``,
+from ``build/compact/views/``) and release 1.0's in ``views/``, and each
+release's sign-off run checks that its committed views equal the ones
+just built. The chip takes ``views_1.1/`` at 983.04 MHz, ``views_1.2/``
+at 1105.92 MHz and ``views_1.3/`` where the compact row is placed.
+Release 1.3's folder also holds the spare-cell map, ``spare_cells.csv``
+(section 8).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -126,7 +169,10 @@ the timing models. The table gives the models' clock tree paths at an
 input slew of 20 ps. The ECO hangs 59 registers on existing clock leaves
 and lengthens the paths by at most 0.6 ps. Release 1.2 has a tree of its
 own, 10 to 12 ps shorter at SS, so a chip that takes the speed grade
-balances its tap against release 1.2's figures.
+balances its tap against release 1.2's figures. Release 1.3 has a tree of
+its own on its smaller die, up to 17 ps shorter than release 1.1's at SS,
+with the 90 spare flops among its sinks, and a chip that takes it
+balances against its own figures.
 
 .. list-table:: Clock insertion delay in the timing models (ps)
    :header-rows: 1
@@ -138,6 +184,20 @@ balances its tap against release 1.2's figures.
      - TT max
      - FF min
      - FF max
+   * - ``core_clk``, release 1.3
+     - 163.3
+     - 200.5
+     - 123.5
+     - 153.0
+     - 99.6
+     - 126.4
+   * - ``ring_clk``, release 1.3
+     - 63.0
+     - 68.4
+     - 49.5
+     - 54.7
+     - 41.3
+     - 46.5
    * - ``core_clk``, release 1.2
      - 151.9
      - 205.3
@@ -246,6 +306,32 @@ so its budgets are shorter. Its views carry no arc on either pin either.
      - 871.3 ps
      - 100 ns
 
+Release 1.3 bounds the resets to release 1.0's ``core_clk`` period of
+1017.25 ps, like releases 1.0 and 1.1, on its own layout, so its budgets
+are its own. Its views carry no arc on either pin.
+
+.. list-table:: Asynchronous reset pins of release 1.3
+   :header-rows: 1
+
+   * - Pin
+     - Arcs in the views
+     - Budget at SS
+     - Budget at TT
+     - Budget at FF
+     - Shortest pulse
+   * - ``core_rst_n``
+     - none
+     - 915.4 ps
+     - 948.2 ps
+     - 967.7 ps
+     - 100 ns
+   * - ``ring_rst_n``
+     - none
+     - 879.7 ps
+     - 925.7 ps
+     - 952.0 ps
+     - 100 ns
+
 5 Register ring
 ===============
 
@@ -334,6 +420,17 @@ The chip's own grid analysis must be done again for a chip that takes
 release 1.2: its grid carries the faster clock's current, about 1.12
 times release 1.1's on the workload, and has only 1.25% of the drop.
 
+Release 1.3 has the same split: at most 1.25% for the macro and 1.25%
+(8.75 mV) for the chip grid, on each rail. Its grid is the pattern of the
+table above on the smaller die: 40 M9 straps of each net at the same
+width, pitch and first offsets (the 162.00 um width is 40 pitches, so the
+straps of abutted copies line up, ``make array-check``), 9 M8 bars of
+each net at the same pitch and offsets, and release 1.2's M5 and M6 mesh
+over the retransmission-queue SRAM. The macro's own drop is 0.84% (5.9
+mV) on the workload at TT, 36.3 mW. The chip draws release 1.1's current
+through a row that is 81 um narrower, so its grid analysis must be done
+again for the compact row, within the chip's 1.25%.
+
 7 Scan
 ======
 
@@ -399,3 +496,91 @@ asynchronously have no scan twin in the kit and are bypassed by
      - ``ring_clk``
      - 67
      - inverted
+
+Release 1.3 stitches its own chains, with every scan flop on a chain: the
+59 registers of the 1.1 ECO and the 90 spare flops included, 10,421 in
+all. The reset synchronizers' four asynchronously asserting flops are
+bypassed by ``test_mode``, as in every release.
+
+.. list-table:: Scan chains of release 1.3
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Polarity
+   * - 0 to 5
+     - ``scan_in``, ``scan_out`` of the same index
+     - ``core_clk``
+     - 1,479 each
+     - inverted
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``core_clk``
+     - 1,480
+     - true
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 67
+     - inverted
+
+8 Spare cells of release 1.3
+============================
+
+Release 1.3 has 45 groups of spare cells on a regular grid of 9 x 5 cells
+over the core, so that every point of the rows is within 14.3 um of a
+group's centre; they are 1.00% of the cell area. ``views_1.3/spare_cells.csv``
+gives each group's name (``rLcC``, line L from the south, column C from
+the west), its lower left corner and size in um, and its cells with their
+masters. Each group holds:
+
+.. list-table:: Contents of a spare-cell group
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Inputs
+     - Output
+   * - ``spare_rLcC_flop0``, ``_flop1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - D on the group's TIELO; CLK on the ``core_clk`` tree; SE on
+       ``scan_en``; SI on its scan chain
+     - QN drives the next flop's SI or a ``scan_out`` pin
+   * - ``spare_rLcC_tielo``, ``_tiehi``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - none
+     - nets ``spare_rLcC_zero`` and ``spare_rLcC_one``
+   * - ``spare_rLcC_nand2``, ``_aoi22``
+     - ``NAND2x1_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``
+     - all on the group's TIEHI
+     - open
+   * - ``spare_rLcC_nor2``, ``_inv0``, ``_inv1``, ``_buf``, ``_oai22``,
+       ``_xor2``
+     - ``NOR2x1``, ``INVx1``, ``BUFx2``, ``OAI22x1``, ``XOR2x1``
+       (``_ASAP7_75t_R``)
+     - all on the group's TIELO
+     - open
+
+The gates and tie cells are fixed in place and marked do-not-touch in the
+database; the flops are fixed in place, clocked and on the chains, so a
+spare flop that a fix takes into use is already on the clock tree and
+scanned.
+
+A metal-only change takes a spare cell into use in the routed database,
+with every base layer left as it is:
+
+1. Pick the group nearest to the logic that changes from the map, and
+   the cells that the change needs from that group.
+2. Disconnect each input that the change uses from the group's tie net
+   and connect it to the net that it must read; connect the output to the
+   net that it must drive, after disconnecting that net's old driver.
+   For a spare flop, D leaves the TIELO net for its new data; its clock,
+   scan enable and chain stay as they are.
+3. Destroy the wires of every net whose pins changed, route those nets
+   again with the others held, and check the routing and the timing as
+   after any ECO. Inputs left on the tie nets keep the unused gates at a
+   known level.
+4. A spare flop taken into use keeps its place in its chain, so the
+   chains and their lengths do not change.

@@ -937,3 +937,195 @@ one ``ring_clk`` chain of 67. The project's scan check fails on a
 register off every chain and on ``core_clk`` chains more than one flop
 apart. The four asynchronously asserting flops of the reset synchronizers
 have no scan twin, as in every release.
+
+13 Release 1.3, the compact derivative at 983.04 MHz
+====================================================
+
+Release 1.3 is an area-recovery derivative: release 1.1's function at
+983.04 MHz, implemented again from synthesis to GDS in a 162.00 x 108.00
+um outline, 79% of release 1.1's die, for a chip floorplan that needs the
+row of four below the L2 cluster narrower (648 um against 729 um). It is
+not a drop-in: the chip places the row again from the new LEF. It is the
+first layout with spare cells, and it has every register that has a scan
+twin on a chain. Releases 1.0, 1.1 and 1.2 stay as they are. The
+figures below come from run R17 of the run records.
+
+13.1 Function, sources and files
+--------------------------------
+
+The RTL and bench are release 1.1's (the released sources with the two
+patches in ``eco/``), and the constraints are release 1.0's ``func`` and
+``shift`` files, unchanged; the configuration
+``signoff/enfield_dls_compact.toml`` uses release 1.1's design file. No
+RTL was changed. The level has its own build folder, ``build/compact``,
+and ``compact/compact.mk`` gives every stage the settings below, each of
+which is unset for the other releases.
+
+.. list-table:: What the derivative adds
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.3
+     - Releases 1.0 to 1.2
+   * - ``OUTLINE_FILE``
+     - ``compact/outline.tcl``
+     - ``flow/outline.tcl``
+   * - ``MACRO_PLACEMENT``
+     - ``compact/macros.tcl``
+     - the SRAM placement in ``flow/floorplan.tcl``
+   * - ``PLACE_DENSITY``
+     - 0.70
+     - 0.55
+   * - ``PLACE_ROUTABILITY``
+     - 1: the second global placement is timing- and routability-driven
+     - the second placement keeps ``-skip_io``
+   * - ``GROUTE_ADJUST``
+     - M5 to M7 hold back 15% of their tracks
+     - every layer 25%
+   * - ``SPARE_CELLS``
+     - 1 (``flow/spare_cells.tcl``)
+     - none
+   * - ``PDN_SRAM_MESH``
+     - 1, as in release 1.2
+     - release 1.2 only
+   * - Routed utilization cap
+     - 74%
+     - 65%
+
+With these files in place releases 1.0, 1.1 (its ECO stage) and 1.2
+rebuilt with routed DEFs and netlists byte-identical to the earlier
+builds.
+
+13.2 Outline
+------------
+
+The outline comes from the counting of section 6: standard cells with
+every flop at its scan twin's size, and the SRAMs, against the core.
+``flow/outline.py --utilization 0.70 --width-pitch 4.05`` takes the
+smallest 3:2 die whose width is a whole number of 4.05 um M9 strap
+pitches, with release 1.0's margins (0.81 and 0.54 um), whose utilization
+is at most 70%. On the level's synthesized netlist (6,754.3 um2 of
+scan-sized cells and 5,003.5 um2 of SRAMs) that is 40 pitches: a die of
+162.00 x 108.00 um (17,496 um2, under the goal of 17,714.7 um2) and a core
+of 160.38 x 106.92 um at 68.57%. One pitch less (157.95 x 105.30 um) would
+give 72.2%. The file is committed as ``compact/outline.tcl`` before placement,
+and the floorplan check holds the level to 68.57% within one point.
+
+13.3 Floorplan
+--------------
+
+The data flow is release 1.0's. ``compact/macros.tcl`` places the SRAMs
+by query:
+
+- The CQI pair at the west side, the western macro on the core edge in
+  MY and the eastern one in R0, their pin edges facing an 18 um channel.
+  The 84 um macros fill 79% of the core's height, centred on it.
+- The throughput pair over the buffer-status pair at the east side, in
+  the same way, with release 1.0's 2.16 um gap between the pairs. The
+  middle of the core, where the lane tiles and the ranking sit, narrows
+  from about 78 um to 57.5 um.
+- The retransmission queue in R0 against the west halo of the western
+  buffer-status macro, beside the sequencer, whose cells' mean place is
+  13.0 um from the queue's centre in the routed derivative. In release 1.0's place, south of
+  the lane tiles in the middle, its M1 to M4 obstruction lay across the
+  sequencer's, grant and register traffic, and global route overflowed
+  over it.
+- A placement blockage of 3.8 um in front of every SRAM pin edge, 0.2
+  um past the halo so that the rows' end caps stay outside it, keeps
+  cells off the strip where the wires leave the pins on M2 and M4. The
+  final stage removes the blockages before fill, so filler and decap
+  cells close those rows like any other. A first layout with partial
+  blockages at 50% left the strips empty of cells and of fill, since the
+  detailed placer and the filler took them as full blockages, and
+  sign-off's well check failed there (R17).
+
+The pins are placed by ``flow/pins.tcl`` as in every release: the ingest
+pins and ``core_clk`` over the middle of the north edge, the grant and
+scan pins over the middle of the south edge, and the ring and strobe
+pins in one band on the west and east edges at identical offsets, midway
+between the core's lower edge and the SRAM band, clear of the SRAMs. The
+pin order is the level's own (``views_1.3/pin_order.csv``).
+
+13.4 Density
+------------
+
+At placement the standard cells (7,014.7 um2) fill 70.2% of the 9,997 um2
+of free rows (rows less taps and the pin-edge strips; 62.1% of the 11,297
+um2 of rows less taps), and once repaired and routed 7,384.3 um2 fill
+65.4% of the 11,297 um2, the strips filled; in release 1.1 the figures
+were 43.2% and 46.1%.
+Releases 1.0 to 1.2 place at a target density of 0.55, below this level's
+uniform fill, so the level places at 0.70. Its second global placement
+also drops ``-skip_io``, under which the placer sets timing and
+congestion aside, and runs timing- and routability-driven.
+
+13.5 Routed utilization cap
+---------------------------
+
+Release 1.0's cap of 65% left 8 points over its routed 56.8%, room for a
+placement ECO on a core that had it. The compact core has not, so the
+level has its own cap, from the ECO that it must still take:
+
+- Metal-only fixes take the spare cells: 45 groups with 90 flops and 450
+  gates, 72.8 um2 or 1.0% of the cell area, which the counting already
+  holds. They need no more room.
+- A functional ECO of release 1.1's size does not fit into them: its 59
+  registers would, but its 602 gates are more than the 450 spare gates of
+  fixed kinds. It is a placement ECO, and adds 726 cells, 90.4 um2 gross
+  (release 1.1's ECO stage, R13), or 0.53% of the compact core. The 212
+  cells (27.5 um2) that it removes free room only where the old cones
+  were, so the gross figure counts.
+- The outline was sized for a routed utilization of about 73% (section
+  13 of the architecture plan). The cap is that figure plus one such ECO,
+  73.53%, rounded up to the next whole percent: 74%.
+
+The routed derivative measures 72.7% (R17), so an ECO of release 1.1's
+size would leave it at about 73.2%.
+
+13.6 Spare cells
+----------------
+
+``flow/spare_cells.tcl`` runs after the first global placement, before
+the chains are stitched. Group points lie at the centres of a grid over
+the core with the fewest cells whose half-diagonal is at most 14 um: 9 x
+5 cells of 17.82 x 21.38 um, 45 groups. A point on an SRAM, a halo, a
+pin-edge blockage or a tap moves to the nearest free place in two
+adjacent rows. Each group, named ``spare_rLcC_*``, holds two
+``SDFHx1_ASAP7_75t_R`` flops (the design's scan flop type), a TIEHI and a
+TIELO cell, a NAND2, a NOR2, two inverters, a buffer, an AOI22, an OAI22
+and an XOR2 (all x1, except the x2 buffer).
+
+- The gates have every input on a tie cell of their group (NAND2 and
+  AOI22 on TIEHI, the others on TIELO) and their outputs open. They and
+  the tie cells are FIRM and do-not-touch, so repair, resizing and filler
+  insertion leave them alone.
+- The flops have D on the group's TIELO, the clock pin on ``core_clk``
+  and SE on ``scan_en``; the stitch puts them on the chains and the tree
+  builder clocks them like any register. They are FIRM, so that they stay
+  in their group, and not do-not-touch, since the tree builder stops on
+  such a flop.
+
+Every point of the rows is within 14.3 um of a group's centre, and the
+spare cells are 0.99% of the routed cell area (72.8 of 7,384.3 um2). ``views_1.3/spare_cells.csv``
+maps the groups, and section 8 of the integration notes says how a
+metal-only change takes a spare cell into use.
+
+13.7 Grid
+---------
+
+The M8 and M9 mesh is release 1.0's pattern laid out again for the new
+die: the M9 pitch of 4.05 um divides the 162.00 um width (40 pitches), so
+the straps of abutted copies line up, and the die carries 40 M9 straps of
+each net. The M5 and M6 mesh of release 1.2 lies over the
+retransmission-queue SRAM. The macro's static drop limit is 1.25% per
+rail, its share of the 2.5% from the bumps; it measures 0.84% (5.9 mV) at
+the specification's SRAM loads, with 36.3 mW on the workload at TT.
+
+13.8 Scan
+---------
+
+Seven ``core_clk`` chains of 1,479 or 1,480 flops and one ``ring_clk``
+chain of 67 hold all 10,421 scan flops: every register with a scan twin,
+the 59 registers of the 1.1 ECO and the 90 spare flops. The four
+asynchronously asserting flops of the reset synchronizers have no scan
+twin, as in every release.

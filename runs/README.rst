@@ -247,3 +247,43 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,246
      - r16_release
+   * - R17, compact, trial 1 (release 1.0's scheme)
+     - working tree before 13dde17
+     - global route in 162.00 x 108.00 um
+     - +43.7
+     - 0
+     - +15.0
+     - 4 edges over the adjusted capacity, with free tracks
+     - not routed
+     - not kept
+     - r17_compact
+   * - R17, compact, trials a to h
+     - working tree before 13dde17
+     - global route
+     - +22.1 to +46.9
+     - 0
+     - +15.0
+     - 0 to 3 edges over the adjusted capacity; trial f none
+     - not routed
+     - not kept
+     - r17_compact
+   * - R17, compact, first layout
+     - working tree before 13dde17, trial f's settings
+     - sign-off, whole (lvs and record failed)
+     - +64.6
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 7,301
+     - r17_compact
+   * - R17, compact, release layout
+     - a5d8b75
+     - sign-off, whole, SIGNOFF PASS
+     - +70.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,384
+     - r17_compact

@@ -13,6 +13,20 @@ enfield_dls,setup_slack_ns,0.07452
 enfield_dls,synth_cells,39694
 enfield_dls,timed_endpoints,42052
 enfield_dls,wire_length_um,259726
+enfield_dls_compact,bench_decision_cycles,2294
+enfield_dls_compact,cell_area_um2,7384.29
+enfield_dls_compact,core_area_um2,17147.8
+enfield_dls_compact,die_area_um2,17496
+enfield_dls_compact,excepted_endpoints,3916
+enfield_dls_compact,exceptions,10
+enfield_dls_compact,hold_slack_ns,0.009861
+enfield_dls_compact,max_delays_ns,11.0173
+enfield_dls_compact,period_ns,1.01725
+enfield_dls_compact,power_mw,36.3339
+enfield_dls_compact,setup_slack_ns,0.070722
+enfield_dls_compact,synth_cells,39948
+enfield_dls_compact,timed_endpoints,42468
+enfield_dls_compact,wire_length_um,273879
 enfield_dls_eco,bench_decision_cycles,2294
 enfield_dls_eco,cell_area_um2,7316.55
 enfield_dls_eco,core_area_um2,21751.5

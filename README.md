@@ -6,11 +6,16 @@ chip. In every 0.5 ms slot it ranks up to 256 UEs on the 18 subbands of a
 retransmissions, assigns the subbands with buffer deduction over up to four
 passes, and streams the grants to downlink PHY control. It is hardened in
 ASAP7 as `enfield_dls`, with nine metric lanes and seven SRAM macros, in
-two speed grades of one function: release 1.1 at 983.04 MHz (44,183
-placed cells) and release 1.2 at 1105.92 MHz (43,459 placed cells). The
-chip abuts four copies in one row, and either grade drops into it.
+three implementations of one function: release 1.1 at 983.04 MHz (44,183
+placed cells) and release 1.2 at 1105.92 MHz (43,459 placed cells), which
+drop into the same row of four abutted copies, and release 1.3, the
+compact derivative at 983.04 MHz in 79% of the area (44,999 placed cells,
+540 of them spare cells), for a chip floorplan that places a narrower
+row.
 
-![Routed layout of release 1.2 (R15): SRAMs, cells by unit and pins](runs/r15_layout.png)
+![Routed layout of release 1.3 (R17): SRAMs, cells by unit, spare-cell groups and pins](runs/r17_layout.png)
+
+Release 1.2's layout is in `runs/r15_layout.png`.
 
 ## Status
 
@@ -19,9 +24,58 @@ chip abuts four copies in one row, and either grade drops into it.
 | 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14 and R16) |
 | 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16) |
 | 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16) |
+| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | a5d8b75 (layout) | SIGNOFF PASS (R17) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
+
+### Release 1.3, the compact derivative at 983.04 MHz
+
+**Release 1.3's layout is the one that the flow of commit a5d8b75
+builds, and `signoff run signoff/enfield_dls_compact.toml` gave SIGNOFF
+PASS on it with 29 checks (R17); every project check of `make signoff`
+passed on its database. Later commits add records and documents.**
+
+Release 1.3 implements release 1.1's logic again, from synthesis of its
+patched RTL to GDS, at release 1.1's clock with release 1.0's constraints,
+in a 162.00 x 108.00 um outline (17,496 um2, 79% of release 1.1's die),
+for a chip floorplan that needs the row of four below the L2 cluster
+narrower: 648 um against 729 um. It is not a drop-in; the chip places
+the row again from its LEF (`views_1.3/`). It has its own build folder
+(`build/compact`), flow settings (`compact/compact.mk`), outline file
+(`compact/outline.tcl`, written by the outline script's strap rule from
+the level's netlist), SRAM placement (`compact/macros.tcl`) and sign-off
+configuration (`signoff/enfield_dls_compact.toml`, level
+`enfield_dls_compact`, with its locked limits). It is the first layout
+with spare cells: 45 groups on a grid over the core, mapped in
+`views_1.3/spare_cells.csv`. The plan's section 13 describes it as
+built, and `runs/r17_compact.rst` has the floorplan trials and the runs.
+
+| Target | Specification | Release 1.3 | Run |
+|---|---|---|---|
+| Outline | 3:2, at most 17,714.7 um2, width a whole number of M9 pitches | 162.00 x 108.00 um, 17,496 um2 (40 pitches of 4.05 um) | R17 |
+| Starting utilization | what the outline script computes, within one point | 68.57% at the floorplan | R17 own check |
+| Routed utilization | the level's cap, 74% (plan, section 13.5) | 72.7% | R17 own check |
+| Clock | 983.04 MHz (1017.25 ps) | setup slack +70.7 ps at SS with 5% OCV, TNS 0 | R17 |
+| Hold | SS and FF | +38.1 ps at SS, +9.9 ps at FF | R17 |
+| Shift mode | 100 MHz | setup +3.42 ns, hold +38.1 ps at SS | R17 |
+| SRAM paths (estimates, typical view with 10% derate) | as above | setup +165.2 ps at SS; hold +96.0 ps at SS and +15.3 ps at FF | R17 own check |
+| core_clk insertion at SS | at most 350 ps | 223.3 ps over all 10,363 sinks, the 90 spare flops included | R17 own check |
+| core_clk skew at SS | within 80 ps | 25.2 ps over all sinks | R17 own check |
+| Clock slew at TT | at most 60 ps | 27.7 ps | R17 |
+| SLVT share | at most 28% | 0% | R17 own check |
+| Static IR drop of the macro | at most 1.25% a rail (chip grid 1.25%) | 0.84% (5.9 mV) | R17 |
+| Global route | no overflow before detailed routing | no gcell edge over the adjusted capacity; tightest area 80% | R17 |
+| Spare cells | groups on a grid, every point within about 15 um, about 1% of the cell area | 45 groups; 14.3 um; 0.99% | R17 own check |
+| Scan | every register on the eight chains, core_clk chains within one flop | 10,421 of 10,421 scan flops (the 59 ECO registers and 90 spare flops included); 1,479 to 1,480 and 67 | R17 own check |
+| Equivalence | release 1.1's RTL | 10,335 registers and the outputs proved | R17 |
+| Decision length | at most 4,000 cycles | 2,294 cycles | R17 bench |
+| Views | timing models within 10 ps | 2,808 figures within 10 ps | R17 own check |
+| Four copies in a row | arrayable at 162.00 um | 3 seams with no new DRC marker; straps line up | R17 own check |
+| Routing | M1 to M7, M8 and M9 for the grid | 0 router violations, DRC and LVS clean | R17 |
+| Function | release 1.1's twelve bench runs | pass; gate simulation 24 of 24 | R17 |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines, 99.7% branches; 28 of 30, 20 of 20 | R17 |
+| Power | none | 36.3 mW on the workload at TT, 0.91 mW of it leakage (release 1.1: 36.3 mW) | R17 |
 
 ### Release 1.2, the speed grade at 1105.92 MHz
 
@@ -33,10 +87,10 @@ and every project check passed on all three databases; `signoff run
 signoff/enfield_dls_fast.toml --release` then ended in **SIGNOFF PASS**
 with nothing open (R16, `runs/r16_release.rst`). R16 rebuilt the layouts
 of R12, R13 and R15 file for file, so the figures below, from R15, are
-those of the release. Later commits add records and run the landing
-script's two proof steps side by side; no design, flow or configuration
-file changed after fdeb837. CI (`.ci/run`, 17 steps) passed on a clean
-clone of 92419ff in 12.0 minutes.
+those of the release. Later commits add records, run the landing
+script's two proof steps side by side and add release 1.3, whose flow
+settings are off for release 1.2: release 1.2 then rebuilt with a
+byte-identical routed DEF and netlist (R17).
 
 Release 1.2 implements release 1.1's logic again, from synthesis of its
 patched RTL to GDS, at a `core_clk` period of 904.22 ps, in its own build
@@ -138,7 +192,13 @@ checkout as release 1.1.
 - Paths at the SRAM pins, power and IR drop rest on the SRAMs' typical
   view and Liberty power. DRC and LVS see the SRAMs as abstracts only.
 - Release 1.2's drop share assumes that the chip grid keeps to 1.25%; the
-  chip's grid analysis must be done again for the faster clock.
+  chip's grid analysis must be done again for the faster clock. Release
+  1.3 has the same split, and the chip's grid analysis must be done again
+  for its narrower row.
+- Release 1.3: the four reset-synchronizer flops are its only registers
+  off the chains, as in every release. Its spare cells have been checked
+  for place, ties, clocks and chains (`scripts/spare_cells.py`); no
+  metal-only change has been made with them yet.
 - The DRC deck sampled 50 of the die's 247 windows, and crossings were not
   searched in the shift mode. Both are the sign-off command's own limits.
 
@@ -154,11 +214,13 @@ checkout as release 1.1.
 | `flow/`, `tools/` | synthesis, floorplan, grid, scan, placement, tree, routing, GDS, views, ECO stages |
 | `eco/` | release 1.1 patches of the RTL and testbench, its design description and make targets |
 | `fast/` | release 1.2, the speed grade: its make targets, design description and placement trial |
+| `compact/` | release 1.3, the compact derivative: its make targets, outline and SRAM placement |
+| `views_1.3/` | committed hand-off views of release 1.3 and its spare-cell map |
 | `views_1.1/` | committed hand-off views of release 1.1, which the chip takes at 983.04 MHz |
 | `views_1.2/` | committed hand-off views of release 1.2, for the chip at 1105.92 MHz |
 | `views/` | committed hand-off views of release 1.0 |
 | `scripts/` | the project's own checks and the landing script |
-| `signoff/` | sign-off configurations of the three releases, locked limits of both levels, pending list (empty) |
+| `signoff/` | sign-off configurations of the four releases, locked limits of the three levels, pending list (empty) |
 | `runs/` | table of runs, run records, report excerpts, layout pictures |
 
 ## Building and testing
@@ -172,7 +234,11 @@ release 1.2, the proofs of the two surviving mutants on releases 1.0 and
 equivalence of the placed netlist with the RTL, the scan shift through
 all eight chains and the four-state reset run; and for release 1.2 its
 flow through placement, `signoff run --early` on it and the equivalence
-of its placed netlist with release 1.1's RTL.
+of its placed netlist with release 1.1's RTL; and for release 1.3 the
+lock, design and bench checks of its configuration, its flow through
+placement with the placed-design, floorplan and spare-cell checks,
+`signoff run --early` on its placed design and the equivalence of its
+placed netlist with release 1.1's RTL.
 
 `make signoff` rebuilds every stage of release 1.0 from RTL to GDS and the
 hand-off views, runs the project's checks (clock tree, SRAM paths, SLVT
@@ -183,8 +249,11 @@ the routed release 1.0 database, the same checks on the ECO database, and
 the whole sign-off run of release 1.1. Last it builds release 1.2 in
 `build/fast` from synthesis to GDS and views, runs the same checks there
 (with every register on a chain, the chains balanced, and the LEF and pin
-order against release 1.1's) and release 1.2's whole sign-off run. It
-fails if anything fails. `make eco-views` and `make fast-views` write
+order against release 1.1's) and release 1.2's whole sign-off run. Then
+it builds release 1.3 in `build/compact` from synthesis to GDS and views,
+runs the same checks there (with every register on a chain, the chains
+balanced, the level's utilization cap and the spare cells) and release
+1.3's whole sign-off run. It fails if anything fails. `make eco-views` and `make fast-views` write
 release 1.1's and 1.2's views and their manifests into `build/eco/views/`
 and `build/fast/views/`, and `make eco-views-commit` and `make
 fast-views-commit` copy the text views into `views_1.1/` and `views_1.2/`.
