@@ -170,8 +170,9 @@ input slew of 20 ps. The ECO hangs 59 registers on existing clock leaves
 and lengthens the paths by at most 0.6 ps. Release 1.2 has a tree of its
 own, 10 to 12 ps shorter at SS, so a chip that takes the speed grade
 balances its tap against release 1.2's figures. Release 1.3 has a tree of
-its own on its smaller die, up to 17 ps shorter than release 1.1's at SS,
-with the 90 spare flops among its sinks, and a chip that takes it
+its own on its smaller die, whose longest path at SS is 17 ps shorter
+than release 1.1's and whose shortest is 1 ps longer, with the 90 spare
+flops among its sinks, and a chip that takes it
 balances against its own figures.
 
 .. list-table:: Clock insertion delay in the timing models (ps)
@@ -531,7 +532,7 @@ bypassed by ``test_mode``, as in every release.
 
 Release 1.3 has 45 groups of spare cells on a regular grid of 9 x 5 cells
 over the core, so that every point of the rows is within 14.3 um of a
-group's centre; they are 1.00% of the cell area. ``views_1.3/spare_cells.csv``
+group's centre; they are 0.99% of the cell area. ``views_1.3/spare_cells.csv``
 gives each group's name (``rLcC``, line L from the south, column C from
 the west), its lower left corner and size in um, and its cells with their
 masters. Each group holds:
