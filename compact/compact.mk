@@ -14,10 +14,9 @@ COMPACT_OUTLINE  = compact/outline.tcl
 COMPACT_SIGNOFF  = signoff/enfield_dls_compact.toml
 COMPACT_LIMITS   = signoff/enfield_dls_compact.limits.toml
 
-# The outline rule of the plan (section 13 of the architecture plan, as
-# built in the derivative's section of doc/plan.rst): the smallest 3:2 die
-# whose width is a whole number of 4.05 um M9 strap pitches at no more than
-# 70% utilization.
+# The outline rule of the plan (section 13, the compact derivative): the
+# smallest 3:2 die whose width is a whole number of 4.05 um M9 strap
+# pitches at no more than 70% utilization.
 COMPACT_OUTLINE_ARGS = --utilization 0.70 --width-pitch 4.05
 
 # The derivative's routed utilization cap, derived in the plan from the

@@ -1066,17 +1066,17 @@ Release 1.0's cap of 65% left 8 points over its routed 56.8%, room for a
 placement ECO on a core that had it. The compact core has not, so the
 level has its own cap, from the ECO that it must still take:
 
-- Metal-only fixes take the spare cells: 45 groups with 90 flops and 450
-  gates, 72.8 um2 or 1.0% of the cell area, which the counting already
+- Metal-only fixes take the spare cells: 45 groups with 90 flops, 360
+  gates and 90 tie cells, 72.8 um2 or 1.0% of the cell area, which the counting already
   holds. They need no more room.
 - A functional ECO of release 1.1's size does not fit into them: its 59
-  registers would, but its 602 gates are more than the 450 spare gates of
+  registers would, but its 602 gates are more than the 360 spare gates of
   fixed kinds. It is a placement ECO, and adds 726 cells, 90.4 um2 gross
   (release 1.1's ECO stage, R13), or 0.53% of the compact core. The 212
   cells (27.5 um2) that it removes free room only where the old cones
   were, so the gross figure counts.
-- The outline was sized for a routed utilization of about 73% (section
-  13 of the architecture plan). The cap is that figure plus one such ECO,
+- The outline was planned for a routed utilization of about 73% by the
+  counting of section 6. The cap is that figure plus one such ECO,
   73.53%, rounded up to the next whole percent: 74%.
 
 The routed derivative measures 72.7% (R17), so an ECO of release 1.1's

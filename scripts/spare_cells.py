@@ -12,8 +12,7 @@ Usage: spare_cells.py map   --def FILE.def --out MAP.csv
 map writes each group's place (lower left corner and size, in um) and its
 cells, for the integration notes and a later metal-only fix.
 
-check holds the groups to the plan (architecture plan, section 13, as
-built in the derivative's section of doc/plan.rst):
+check holds the groups to the plan (section 13, the compact derivative):
 - every group holds the cells of the table below, the flops of the
   design's most used scan flop type;
 - gates and tie cells are FIXED; every gate input is on a tie cell of its
