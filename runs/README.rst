@@ -287,3 +287,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,384
      - r17_compact
+   * - R18, release 1.3
+     - cb16508
+     - four releases, sign-off, whole; release 1.3, release
+     - +70.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,384
+     - r18_release

@@ -264,3 +264,5 @@ Checks seen to fail on bad inputs
 - ``make views-check`` failed while the notes had no release 1.3 reset
   table, and again when the second layout changed the budgets.
 - ``scripts/core_utilization.py --cap 50`` failed on release 1.0's DEF.
+- ``scripts/check_floorplan.py --outline compact/outline.tcl`` failed
+  ``utilization`` on release 1.0's floorplan (53.85% against 68.57 +- 1).

@@ -21,20 +21,27 @@ Release 1.2's layout is in `runs/r15_layout.png`.
 
 | Release | Function | core_clk | Commit | Sign-off |
 |---|---|---|---|---|
-| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14 and R16) |
-| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16) |
-| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16) |
-| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | a5d8b75 (layout) | SIGNOFF PASS (R17) |
+| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14, R16 and R18) |
+| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16 and R18) |
+| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18) |
+| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
 
 ### Release 1.3, the compact derivative at 983.04 MHz
 
-**Release 1.3's layout is the one that the flow of commit a5d8b75
-builds, and `signoff run signoff/enfield_dls_compact.toml` gave SIGNOFF
-PASS on it with 29 checks (R17); every project check of `make signoff`
-passed on its database. Later commits add records and documents.**
+**Release 1.3 is commit cb16508, for the chip floorplan with the compact
+row.** From a clean checkout of cb16508 with an empty build folder, `make
+signoff` signed off all four releases in 72.9 minutes (release 1.0 with
+30 checks passed, releases 1.1 and 1.2 with 31 each, release 1.3 with
+30), and every project check passed on all four databases; `signoff run
+signoff/enfield_dls_compact.toml --release` then ended in **SIGNOFF
+PASS** with nothing open (R18, `runs/r18_release.rst`). R18 rebuilt the
+layouts of R12, R13, R15 and R17 file for file, so the figures below,
+from R17, are those of the release. Later commits change only records,
+documents and comments. CI (`.ci/run`, 23 steps) passed on a clean clone
+of fbb7caa in 12.4 minutes.
 
 Release 1.3 implements release 1.1's logic again, from synthesis of its
 patched RTL to GDS, at release 1.1's clock with release 1.0's constraints,
@@ -169,7 +176,7 @@ release.
 **Release 1.0 is commit f0ab8fc and stays buildable.** Its
 RTL, testbench and cases are held unchanged by the lock, and `make
 signoff` signs it off first, with its own configuration
-(`signoff/enfield_dls.toml`), before releases 1.1 and 1.2. Its figures are in the
+(`signoff/enfield_dls.toml`), before releases 1.1, 1.2 and 1.3. Its figures are in the
 R10 and R12 records, and R14 signed it off again from the same clean
 checkout as release 1.1.
 
@@ -199,8 +206,8 @@ checkout as release 1.1.
   off the chains, as in every release. Its spare cells have been checked
   for place, ties, clocks and chains (`scripts/spare_cells.py`); no
   metal-only change has been made with them yet.
-- The DRC deck sampled 50 of the die's 247 windows, and crossings were not
-  searched in the shift mode. Both are the sign-off command's own limits.
+- The DRC deck sampled 50 of the die's 247 windows (38 of 187 on release
+  1.3's smaller die), and crossings were not searched in the shift mode. Both are the sign-off command's own limits.
 
 ## Layout of the repository
 
