@@ -41,7 +41,7 @@ PASS** with nothing open (R18, `runs/r18_release.rst`). R18 rebuilt the
 layouts of R12, R13, R15 and R17 file for file, so the figures below,
 from R17, are those of the release. Later commits change only records,
 documents and comments. CI (`.ci/run`, 23 steps) passed on a clean clone
-of fbb7caa in 12.4 minutes.
+of 20672d6 in 10.3 minutes.
 
 Release 1.3 implements release 1.1's logic again, from synthesis of its
 patched RTL to GDS, at release 1.1's clock with release 1.0's constraints,
