@@ -406,6 +406,20 @@ zero and ignore writes.
      - bits 3:0 hold the averaging window shift ``k`` of the throughput
        update; bits 15:4 read zero. A write whose whole 16-bit value is 4
        to 10 sets ``k``; any other write is ignored. Release 1.1 only
+   * - 0x0C
+     - ``ALERT``
+     - RO
+     - 0
+     - bit 0 is set by every overrun strobe and every dropped
+       retransmission request, whether for a full queue or for a subband
+       above 17 (the events that ``OVERRUNS`` and ``RTX_DROPS`` count),
+       and is cleared by a ring read of ``ALERT`` and by a core reset. A
+       read returns the bit as it stood before the read's capture cycle,
+       the ``core_clk`` cycle in which the core side performs the access
+       and captures the read data (specification, section 4.2). Writes
+       are ignored and don't clear the bit, and reads of other addresses
+       don't clear it. Bits 15:1 read zero. Release 1.4 only; in earlier
+       releases 0x0C is unlisted
    * - 0x10 to 0x1F
      - ``RATE[0]`` to ``RATE[15]``
      - RW
@@ -470,6 +484,18 @@ or resource.
    * - ``AVG_SHIFT`` write during an update sweep
      - The running sweep keeps its ``k`` for every UE; the new one applies
        from the next sweep.
+   * - Overrun strobe or dropped retransmission request in the capture
+       cycle of a ring read of ``ALERT`` (release 1.4)
+     - The read returns the bit as it stood before that cycle, and the
+       bit is set again at its end, so the next read of ``ALERT`` reports
+       the event. No event goes unreported.
+   * - Ring write to ``ALERT`` (release 1.4)
+     - Ignored: the bit keeps its value and no register changes.
+   * - Several overrun strobes and dropped requests between two reads of
+       ``ALERT`` (release 1.4)
+     - The next read returns 1 once, and the read after it returns 0 if
+       no event came in between. ``OVERRUNS`` and ``RTX_DROPS`` still
+       count each event and wrap.
    * - Ring read or write while the handshake is busy
      - Marked busy, not served; the pending access goes on.
    * - Collect before the read data is back
