@@ -37,6 +37,7 @@ REG_RTX_DROPS       = 0x05
 REG_DECISION_CYCLES = 0x06
 REG_RTX_LEVEL       = 0x07
 REG_AVG_SHIFT       = 0x09
+REG_ALERT           = 0x0C
 REG_RATE            = 0x10
 
 ID_VALUE      = 0xD15C
@@ -179,9 +180,14 @@ class RtxEntry:
 # ----------------------------------------------------------------------------
 
 class DlsModel:
-    """Enfield-DLS state, driven one event at a time in bench order."""
+    """Enfield-DLS state, driven one event at a time in bench order.
 
-    def __init__(self):
+    With `alert` set the model is release 1.4, which has the ALERT register.
+    An event in the capture cycle of an ALERT read is driven after the read.
+    """
+
+    def __init__(self, alert=False):
+        self.has_alert = alert
         self.reset()
 
     def reset(self):
@@ -202,6 +208,7 @@ class DlsModel:
         self.hold = False
         self.held = []
         self.avg_shift = SHIFT_RESET
+        self.alert = False
         self.sweep_job = None
         self.sweep_shift = None
         self.trace = None
@@ -247,8 +254,13 @@ class DlsModel:
         subband = (data >> 111) & 0x1F
         if subband > LAST_SUBBAND or len(self.queue) >= QUEUE_DEPTH:
             self.rtx_drops = (self.rtx_drops + 1) & MASK16
+            self._alert_event()
             return
         self.queue.append(RtxEntry(ue, subband, (data >> 107) & 0xF, (data >> 96) & 0x7FF))
+
+    def _alert_event(self):
+        if self.has_alert:
+            self.alert = True
 
     def _release_hold(self):
         self.hold = False
@@ -264,6 +276,7 @@ class DlsModel:
         """Return the grant beats [(word, tlast)] of an accepted strobe."""
         if overrun:
             self.overruns = (self.overruns + 1) & MASK16
+            self._alert_event()
             self.reported_shadow = set()
             self._release_hold()
             return []
@@ -435,7 +448,13 @@ class DlsModel:
             self.commit_pending = False
 
     def read_register(self, address):
-        """Register value as read while the block is idle; None if timing decides it."""
+        """Register value as read while the block is idle; None if timing decides it.
+
+        A read of ALERT clears it.
+        """
+        if address == REG_ALERT and self.has_alert:
+            value, self.alert = int(self.alert), False
+            return value
         if address == REG_ID:
             return ID_VALUE
         if address in (REG_COMMIT, REG_STATUS):

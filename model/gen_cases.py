@@ -15,7 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from dls_model import (  # noqa: E402
     DlsModel, SUBBANDS, UES, QUEUE_DEPTH, MASK16, MASK32,
     REG_ID, REG_COMMIT, REG_STATUS, REG_SLOTS, REG_OVERRUNS, REG_RTX_DROPS,
-    REG_DECISION_CYCLES, REG_RTX_LEVEL, REG_AVG_SHIFT, REG_RATE, SHIFT_RESET,
+    REG_DECISION_CYCLES, REG_RTX_LEVEL, REG_AVG_SHIFT, REG_ALERT, REG_RATE, SHIFT_RESET,
     report_record, rtx_record, metric, reciprocal, ewma, grant_estimate,
     decode_beat, MASK24,
 )
@@ -41,12 +41,17 @@ OP_RING_READ      = 0x07
 OP_OVERRUN_STROBE = 0x08
 OP_TREADY         = 0x09
 OP_CORE_RESET     = 0x0A
+OP_FIND_CAPTURE   = 0x0B
+OP_MEET           = 0x0C
+
+# Timed reads of a capture-cycle search, as the testbench has them
+CAPTURE_STEPS = 8
 
 SETTLE_CYCLES = 1200
 STROBE_CYCLES = 4
 
 # Registers that hold still while a decision or sweep runs
-STEADY_REGISTERS = {REG_ID, REG_COMMIT, REG_SLOTS, REG_OVERRUNS, REG_AVG_SHIFT} | set(
+STEADY_REGISTERS = {REG_ID, REG_COMMIT, REG_SLOTS, REG_OVERRUNS, REG_AVG_SHIFT, REG_ALERT} | set(
     range(REG_RATE, REG_RATE + 16))
 
 # Every k that a faulty AVG_SHIFT could hold, for the dependence check
@@ -115,6 +120,10 @@ class Clock:
             self.now += 2
         elif op == OP_CORE_RESET:
             self.now = max(self.now, self.busy_until) + RESET_CYCLES
+        elif op in (OP_FIND_CAPTURE, OP_MEET):
+            for _ in range(CAPTURE_STEPS if op == OP_FIND_CAPTURE else 1):
+                self.now += RING_CYCLES
+                self.read()
         elif op == OP_END:
             self.now = max(self.now, self.busy_until) + END_CYCLES
             for _ in range(3):
@@ -178,10 +187,10 @@ class Sweep:
 class Script:
     """Bench script built in step with the model."""
 
-    def __init__(self, name, seed, shifts=None, reference=None):
+    def __init__(self, name, seed, shifts=None, reference=None, alert=False):
         self.name = name
         self.random = random.Random(seed)
-        self.model = DlsModel()
+        self.model = DlsModel(alert)
         self.words = []
         self.running = False
         self.waited = False
@@ -285,6 +294,36 @@ class Script:
         self.running = False
         self.waited = False
         self.shift_touched = True
+
+    # events timed against a read
+
+    def alert_event(self, record):
+        """One dropped request, or an overrun strobe with no record."""
+        model = self.model
+        if record is None:
+            assert self.running, "a timed overrun strobe needs a held decision"
+            model.strobe(overrun=True)
+            return
+        assert not model.hold, "timed record after tlast"
+        drops = model.rtx_drops
+        model.ingest(record)
+        assert model.rtx_drops == (drops + 1) & MASK16, "timed record is not dropped"
+
+    def find_capture(self, record=None):
+        counter = REG_OVERRUNS if record is None else REG_RTX_DROPS
+        count = self.model.read_register(counter)
+        self.emit(OP_FIND_CAPTURE, (count << 8) | int(record is None), record or 0)
+        for _ in range(CAPTURE_STEPS):
+            self.alert_event(record)
+
+    def meet(self, record=None, early=False):
+        """ALERT read whose capture cycle takes the event, or follows it with `early`."""
+        if early:
+            self.alert_event(record)
+        value = self.model.read_register(REG_ALERT)
+        if not early:
+            self.alert_event(record)
+        self.emit(OP_MEET, (value << 8) | (int(early) << 1) | int(record is None), record or 0)
 
     def tready(self, probability=None):
         if probability is None:
@@ -1089,6 +1128,131 @@ def build_eco_reset(**options):
 
 
 # ----------------------------------------------------------------------------
+# Release 1.4: ALERT
+# ----------------------------------------------------------------------------
+
+def fill_queue(script):
+    rng = script.random
+    while len(script.model.queue) < QUEUE_DEPTH:
+        script.rtx(rng.randrange(UES), rng.randrange(SUBBANDS), rng.randrange(16),
+                   rng.randrange(1, 2048))
+
+
+def build_alert():
+    script = Script("compact_eco/alert", 0x5EED0021, alert=True)
+    script.read(REG_ALERT)
+
+    # writes to a clear ALERT, and a commit that they leave pending
+    script.load_table(WORKLOAD_RATES)
+    for value in (0x0001, 0xFFFF):
+        script.write(REG_ALERT, value)
+    script.read(REG_ALERT)
+    script.read(REG_COMMIT)
+
+    # subband 18, then reads of other registers and of the other copies
+    script.rtx(20, 18, 1, 5)
+    for address in (REG_RTX_DROPS, REG_OVERRUNS, REG_ID, 0x0B, 0x0D, REG_RATE + 12, 0x4C, 0x8C):
+        script.read(address)
+    for hop in (1, 2, 3):
+        script.read(REG_ALERT, hop=hop)
+    script.read(REG_ALERT)
+    script.read(REG_ALERT)
+
+    # subband 31, then writes to ALERT here and at the next copy
+    script.rtx(21, 31, 2, 6)
+    for value in (0x0000, 0x0001, 0xFFFE, 0xFFFF):
+        script.write(REG_ALERT, value)
+    script.write(REG_ALERT, 0, hop=1)
+    script.read(REG_ALERT)
+    script.read(REG_ALERT)
+
+    # overrun strobe during the sweep
+    script.report(30, row(default=9), 3000, reset=True, initial=0x30, last=True)
+    script.strobe()
+    script.overrun()
+    script.read(REG_ALERT)
+    script.settle()
+    script.read(REG_OVERRUNS)
+    script.read(REG_ALERT)
+
+    # the request that finds 64 queued
+    fill_queue(script)
+    script.read(REG_RTX_LEVEL)
+    script.read(REG_ALERT)
+    script.rtx(22, 4, 3, 7)
+    script.read(REG_RTX_LEVEL)
+    script.read(REG_ALERT)
+    script.read(REG_ALERT)
+
+    # drops of both kinds and an overrun, then one read
+    script.rtx(23, 0, 1, 1)
+    script.rtx(24, 20, 1, 1)
+    script.report(31, row(default=12), 5000, reset=True, initial=0x30)
+    script.strobe()
+    script.overrun()
+    script.settle()
+    fill_queue(script)
+    script.rtx(25, 9, 0, 2)
+    script.rtx(26, 30, 0, 3)
+    script.read(REG_RTX_DROPS)
+    script.read(REG_OVERRUNS)
+    script.read(REG_ALERT)
+    script.read(REG_ALERT)
+
+    # a core reset clears it
+    script.rtx(27, 19, 0, 1)
+    script.core_reset()
+    script.read(REG_ALERT)
+    script.read(REG_RTX_DROPS)
+    script.read(REG_RTX_LEVEL)
+
+    # a drop after the last read, for the read at the end of the case
+    script.rtx(28, 24, 0, 1)
+    return script
+
+
+def meet_probes(script, record=None):
+    """ALERT reads meeting the event, with the bit set and clear, and one edge early."""
+    script.find_capture(record)
+    script.meet(record)
+    script.read(REG_ALERT)
+    script.read(REG_ALERT)
+    script.meet(record)
+    script.read(REG_ALERT)
+    script.meet(record, early=True)
+    script.read(REG_ALERT)
+
+
+def build_meet():
+    script = Script("compact_eco/meet", 0x5EED0022, alert=True)
+    script.read(REG_ALERT)
+
+    # request for subband 25
+    meet_probes(script, rtx_record(60, 25, 3, 9))
+    script.read(REG_RTX_DROPS)
+
+    # overrun strobes during a decision held by back-pressure
+    script.load_table(WORKLOAD_RATES)
+    script.tready(0)
+    script.report(70, row(default=9), 100000, reset=True, initial=0x30, last=True)
+    beats = script.strobe()
+    assert len(beats) == SUBBANDS + 1
+    script.read(REG_STATUS, 0x0002, 0x000F)
+    meet_probes(script)
+    script.read(REG_STATUS, 0x0002, 0x000F)
+    script.read(REG_OVERRUNS)
+    script.tready()
+    script.settle()
+
+    # request into a full queue
+    fill_queue(script)
+    meet_probes(script, rtx_record(61, 4, 1, 7))
+    script.read(REG_RTX_LEVEL)
+    script.read(REG_RTX_DROPS)
+    return script
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1107,7 +1271,12 @@ ECO_BUILDERS = {
     "eco/reset": build_eco_reset,
 }
 
-BUILDERS |= ECO_BUILDERS
+COMPACT_ECO_BUILDERS = {
+    "compact_eco/alert": build_alert,
+    "compact_eco/meet":  build_meet,
+}
+
+BUILDERS |= ECO_BUILDERS | COMPACT_ECO_BUILDERS
 
 
 def dependence(builder):
@@ -1140,7 +1309,8 @@ def dependence(builder):
 OP_NAMES = {OP_END: "END", OP_INGEST: "INGEST", OP_STROBE: "STROBE", OP_EXPECT: "EXPECT",
             OP_WAIT_GRANTS: "WAIT_GRANTS", OP_WAIT: "WAIT", OP_RING_WRITE: "RING_WRITE",
             OP_RING_READ: "RING_READ", OP_OVERRUN_STROBE: "OVERRUN_STROBE",
-            OP_TREADY: "TREADY", OP_CORE_RESET: "CORE_RESET"}
+            OP_TREADY: "TREADY", OP_CORE_RESET: "CORE_RESET", OP_FIND_CAPTURE: "FIND_CAPTURE",
+            OP_MEET: "MEET"}
 
 
 def describe(word):
@@ -1163,6 +1333,10 @@ def describe(word):
     if op == OP_EXPECT:
         fields = decode_beat(data & ((1 << 64) - 1))
         return text + " " + " ".join(f"{key}={value}" for key, value in fields.items())
+    if op in (OP_FIND_CAPTURE, OP_MEET):
+        event = "overrun" if arg & 1 else f"rtx subband={(data >> 111) & 31}"
+        early = " early" if op == OP_MEET and arg & 2 else ""
+        return text + f" {event}{early} value={arg >> 8}"
     return text + f" arg=0x{arg:x} data=0x{data:x}"
 
 

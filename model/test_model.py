@@ -14,7 +14,7 @@ import gen_cases
 from dls_model import (
     DlsModel, RECIP, SUBBANDS, QUEUE_DEPTH, MASK32,
     REG_ID, REG_COMMIT, REG_STATUS, REG_SLOTS, REG_OVERRUNS, REG_RTX_DROPS,
-    REG_DECISION_CYCLES, REG_RTX_LEVEL, REG_AVG_SHIFT, REG_RATE,
+    REG_DECISION_CYCLES, REG_RTX_LEVEL, REG_AVG_SHIFT, REG_ALERT, REG_RATE,
     metric, reciprocal, ewma, grant_estimate,
     report_record, rtx_record, grant_beat, end_beat, decode_beat,
 )
@@ -22,6 +22,7 @@ from dls_model import (
 HERE = Path(__file__).resolve().parent
 CASES = HERE.parent / "tests" / "cases"
 ECO_CASES = ["eco/shift", "eco/reset"]
+COMPACT_ECO_CASES = ["compact_eco/alert", "compact_eco/meet"]
 
 RATES = [0, 100, 800, 900, 1000, 1100, 4000, 0x4000,
          0x7FFF, 0x8000, 0xFFFF, 1, 2, 0x80, 0x100, 0]
@@ -46,8 +47,8 @@ def only(subband, value):
     return row(**{f"s{subband}": value})
 
 
-def loaded_model(rates=RATES):
-    model = DlsModel()
+def loaded_model(rates=RATES, alert=False):
+    model = DlsModel(alert)
     for index, rate in enumerate(rates):
         model.write_register(REG_RATE + index, rate)
     model.write_register(REG_COMMIT, 1)
@@ -812,6 +813,153 @@ def test_shift_write_placement():
 
 
 # ----------------------------------------------------------------------------
+# Release 1.4: ALERT
+# ----------------------------------------------------------------------------
+
+def overrun_in_sweep(model):
+    model.strobe()
+    model.start_sweep()
+    assert model.strobe(overrun=True) == []
+
+
+def alert_reads(model, count=2):
+    return [model.read_register(REG_ALERT) for _ in range(count)]
+
+
+def test_alert_absent_before_release_1_4():
+    model = loaded_model()
+    rtx(model, 1, 18, 0, 1)
+    overrun_in_sweep(model)
+    model.write_register(REG_ALERT, 1)
+    assert alert_reads(model) == [0, 0]
+    assert not model.alert
+    assert model.read_register(REG_RTX_DROPS) == 1
+    assert model.read_register(REG_OVERRUNS) == 1
+
+
+def test_alert_reset_value():
+    assert DlsModel(alert=True).read_register(REG_ALERT) == 0
+
+
+@pytest.mark.parametrize("subband", [18, 24, 31])
+def test_alert_set_by_subband_above_17(subband):
+    model = loaded_model(alert=True)
+    rtx(model, 1, 17, 0, 1)
+    assert alert_reads(model, 1) == [0]
+    rtx(model, 2, subband, 0, 1)
+    assert alert_reads(model) == [1, 0]
+    assert model.read_register(REG_RTX_DROPS) == 1
+
+
+def test_alert_set_by_full_queue():
+    model = loaded_model(alert=True)
+    for index in range(QUEUE_DEPTH):
+        rtx(model, index, index % SUBBANDS, 0, 1)
+    assert alert_reads(model, 1) == [0]
+    rtx(model, 99, 0, 0, 1)
+    assert alert_reads(model) == [1, 0]
+    assert model.read_register(REG_RTX_LEVEL) == 64
+
+
+def test_alert_set_by_overrun():
+    model = loaded_model(alert=True)
+    model.strobe()
+    assert alert_reads(model, 1) == [0]
+    model.start_sweep()
+    model.strobe(overrun=True)
+    assert alert_reads(model) == [1, 0]
+
+
+def test_alert_cleared_by_core_reset():
+    model = loaded_model(alert=True)
+    rtx(model, 1, 20, 0, 1)
+    model.reset()
+    assert alert_reads(model, 1) == [0]
+
+
+def test_alert_ignores_writes():
+    model = loaded_model(alert=True)
+    for value in (0x0001, 0xFFFF):
+        model.write_register(REG_ALERT, value)
+    assert alert_reads(model, 1) == [0]
+    assert model.read_register(REG_COMMIT) == 1
+    rtx(model, 1, 20, 0, 1)
+    for value in (0x0000, 0x0001, 0xFFFE, 0xFFFF):
+        model.write_register(REG_ALERT, value)
+    assert model.read_register(REG_COMMIT) == 1
+    assert alert_reads(model) == [1, 0]
+
+
+def test_alert_kept_by_other_reads():
+    model = loaded_model(alert=True)
+    rtx(model, 1, 20, 0, 1)
+    for address in range(256):
+        if address != REG_ALERT:
+            model.read_register(address)
+    assert alert_reads(model) == [1, 0]
+
+
+def test_alert_event_in_capture_cycle():
+    # The model takes the event after the read whose capture cycle it meets.
+    model = loaded_model(alert=True)
+    assert model.read_register(REG_ALERT) == 0
+    rtx(model, 1, 20, 0, 1)
+    assert alert_reads(model) == [1, 0]
+
+    rtx(model, 2, 20, 0, 1)
+    assert model.read_register(REG_ALERT) == 1
+    overrun_in_sweep(model)
+    assert alert_reads(model) == [1, 0]
+
+
+def test_alert_several_events_one_read():
+    model = loaded_model(alert=True)
+    rtx(model, 1, 18, 0, 1)
+    rtx(model, 2, 31, 0, 1)
+    overrun_in_sweep(model)
+    model.strobe(overrun=True)
+    assert model.read_register(REG_RTX_DROPS) == 2
+    assert model.read_register(REG_OVERRUNS) == 2
+    assert alert_reads(model, 3) == [1, 0, 0]
+
+
+def test_alert_counters_wrap():
+    model = loaded_model(alert=True)
+    record = rtx_record(1, 25, 0, 1)
+    for _ in range(1 << 16):
+        model.ingest(record)
+    assert model.read_register(REG_RTX_DROPS) == 0
+    assert alert_reads(model) == [1, 0]
+    model.ingest(record)
+    assert model.read_register(REG_RTX_DROPS) == 1
+    assert alert_reads(model) == [1, 0]
+
+
+def test_capture_script_words():
+    script = gen_cases.Script("meet", 1, alert=True)
+    record = rtx_record(60, 25, 3, 9)
+    script.rtx(59, 26, 0, 1)
+    script.find_capture(record)
+    assert script.model.read_register(REG_RTX_DROPS) == 1 + gen_cases.CAPTURE_STEPS
+    script.meet(record)
+    script.read(REG_ALERT)
+    script.meet(record)
+    script.meet(record, early=True)
+    words = [(word >> 152, (word >> 128) & 0xFFFFFF) for word in script.words]
+    assert words[1:] == [(gen_cases.OP_FIND_CAPTURE, 1 << 8), (gen_cases.OP_MEET, 1 << 8),
+                         (gen_cases.OP_RING_READ, REG_ALERT), (gen_cases.OP_MEET, 0),
+                         (gen_cases.OP_MEET, (1 << 8) | 2)]
+    assert script.words[1] & ((1 << 128) - 1) == record
+    assert script.model.read_register(REG_ALERT) == 0
+
+    # a record that is not dropped, and an overrun with no decision to meet
+    with pytest.raises(AssertionError, match="not dropped"):
+        script.meet(rtx_record(60, 5, 3, 9))
+    with pytest.raises(AssertionError, match="held decision"):
+        script.find_capture()
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -821,13 +969,13 @@ def test_cases_are_current(tmp_path):
     assert result.returncode == 0, result.stderr
     generated = sorted(str(path.relative_to(tmp_path)) for path in tmp_path.rglob("*.hex"))
     assert generated == sorted(str(path.relative_to(CASES)) for path in CASES.rglob("*.hex"))
-    assert len(generated) == 7 + len(ECO_CASES)
+    assert len(generated) == 7 + len(ECO_CASES) + len(COMPACT_ECO_CASES)
     for name in generated:
         assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
 
 
 @pytest.mark.parametrize("name", ["workload", "directed", "rtx", "overrun", "table",
-                                  "tlast", "backpressure"] + ECO_CASES)
+                                  "tlast", "backpressure"] + ECO_CASES + COMPACT_ECO_CASES)
 def test_case_format(name):
     lines = (CASES / f"{name}.hex").read_text().splitlines()
     assert lines[0] == "// generated by model/gen_cases.py; do not edit"
@@ -835,7 +983,8 @@ def test_case_format(name):
     assert all(len(line) == 40 for line in lines[1:])
     assert 0 < len(words) <= 16384
     ops = [word >> 152 for word in words]
-    assert set(ops) <= set(range(11 if name in ECO_CASES else 10))
+    last_op = 0x0C if name in COMPACT_ECO_CASES else 0x0A if name in ECO_CASES else 0x09
+    assert set(ops) <= set(range(last_op + 1))
     assert ops[-1] == 0 and ops.count(0) == 1
 
     # every STROBE after a decision waits for its grants and the sweep
@@ -868,3 +1017,24 @@ def test_case_format(name):
         before = [other for other in ops[:index] if other in (0x02, 0x04, 0x0A)]
         if before and before[-1] == 0x02:
             assert ops[index - 1] == 0x02 or (ops[index - 1] == 0x05 and ops[index - 2] == 0x02)
+
+    # timed overrun strobes only meet a decision held by back-pressure, timed
+    # records are retransmission requests, and each MEET follows a search
+    holding = False
+    held = False
+    found = set()
+    for op, word in zip(ops, words):
+        arg, data = (word >> 128) & 0xFFFFFF, word & ((1 << 128) - 1)
+        if op == 0x09:
+            holding = arg == 1 and data & 0xFF == 0
+            held = held and holding
+        if op == 0x02:
+            held = holding
+        if op == 0x04:
+            held = False
+        if op in (0x0B, 0x0C):
+            kind = arg & 1
+            assert held if kind else data >> 124 == 2
+            if op == 0x0B:
+                found.add(kind)
+            assert kind in found
