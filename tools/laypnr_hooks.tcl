@@ -30,3 +30,16 @@ proc stage_worst_slack {side {corner ""}} {
 # Timing repair in an ECO: only cells of failing paths are resized, so
 # that paths that met keep their cells.
 set eco_repair_options {-few_cells}
+
+# Metal-only change: the router neither cures antennas, which would add
+# cells or climb to held layers, nor weighs timing while it wires the
+# patch's nets, and keeps those nets to the given layers as far as it can.
+set metal_eco_route_options {-skip_antennas -no_timing}
+proc metal_eco_keep_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# Opens, dead ends, rings and joints by metal alone; returns the count.
+proc wiring_faults {} {
+    return [check_wiring -verbose]
+}
