@@ -3,6 +3,7 @@
 # Picture of the routed macro, cells coloured by unit
 # ----------------------------------------------------------------------------
 # QT_QPA_PLATFORM=offscreen klayout -z -r flow/layout_picture.py -rd def=FILE.def -rd png=FILE.png
+#     [-rd taken=SPARE_TAKEN.csv -rd nets=NETS.txt]
 
 # Under klayout -zz there is no font database, and Qt crashes at the first
 # label. The script therefore needs -z with the offscreen platform.
@@ -22,6 +23,25 @@ def fail(message):
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 def_file = globals()["def"]
 png_file = globals()["png"]
+
+# A metal-only change: the spare cells that it took, and the nets that it
+# wired, are marked over the units
+taken_file = globals().get("taken")
+nets_file = globals().get("nets")
+taken_cells = set()
+marked_nets = set()
+if taken_file:
+    with open(taken_file) as handle:
+        taken_cells = {line.split(",")[0] for line in handle if line.startswith("spare_")}
+    if not taken_cells:
+        fail("no taken cell in %s" % taken_file)
+if nets_file:
+    with open(nets_file) as handle:
+        marked_nets = {line.strip() for line in handle if line.strip()}
+    if not marked_nets:
+        fail("no net in %s" % nets_file)
+taken_colour = "#ff0000"
+net_colour = "#000000"
 
 lef_files = [os.path.join(platform, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
 lef_files += [os.path.join(platform, "%s.lef" % name)
@@ -180,8 +200,50 @@ for statement in statements["COMPONENTS"]:
     box = footprint(int(found.group(3)), int(found.group(4)), *masters[master]["size"], found.group(5))
     if kind.startswith("BLOCK"):
         srams.append((name.replace("\\", "").split(".")[0], master, box))
+    elif name in taken_cells:
+        cells.setdefault("taken", []).append(box)
     else:
         cells.setdefault(unit_of(name), []).append(box)
+
+if taken_cells and len(cells.get("taken", [])) != len(taken_cells):
+    fail("%d of %d taken cells found in %s" % (len(cells.get("taken", [])), len(taken_cells), def_file))
+
+# Wire segments of the marked nets
+segments = []
+if marked_nets:
+    found_nets = set()
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
+    with open(def_file) as handle:
+        in_nets, current, text = False, None, []
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if line.startswith("END NETS"):
+                break
+            if line.startswith("    - "):
+                name = line.split()[1].replace("\\", "")
+                current = name if name in marked_nets else None
+                text = []
+            if current:
+                text.append(line)
+                if line.rstrip().endswith(";"):
+                    found_nets.add(current)
+                    for item in re.split(r"\+ ROUTED|\bNEW\b", " ".join(text))[1:]:
+                        points, last = [], None
+                        for x, y in point.findall(item):
+                            x = last[0] if x == "*" else int(x)
+                            y = last[1] if y == "*" else int(y)
+                            points.append((x, y))
+                            last = (x, y)
+                        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                            segments.append(((x1 - die[0]) / scale, (y1 - die[1]) / scale,
+                                             (x2 - die[0]) / scale, (y2 - die[1]) / scale))
+                    current = None
+    if found_nets != marked_nets:
+        fail("nets not in %s: %s" % (def_file, " ".join(sorted(marked_nets - found_nets))[:200]))
 
 if not srams:
     fail("no SRAM macro in %s" % def_file)
@@ -290,7 +352,10 @@ for index, unit in enumerate(sorted(unit for unit in cells
     colour = other_colour if unit == "other" else spare_group_colour if unit == "spare" \
         else spare_colours[index % len(spare_colours)]
     colours[unit] = colour
-    label = {"other": "other cells", "spare": "spare-cell groups (spare_*)"}.get(unit, unit)
+    if unit == "taken":
+        colour = taken_colour
+    label = {"other": "other cells", "spare": "spare-cell groups (spare_*)",
+             "taken": "spare cells taken by the change"}.get(unit, unit)
     legend.append([unit, label, colour])
 
 # ----------------------------------------------------------------------------
@@ -325,6 +390,22 @@ for name, master, box in srams:
     draw_text(sram_font, sram_edge, name, middle.x + offset.x, middle.y + offset.y, angle)
     if two_lines:
         draw_text(small_font, sram_edge, master, middle.x - offset.x, middle.y - offset.y, angle)
+
+# The change's wires, then its cells, each drawn larger than life
+if segments:
+    wire = pya.QPen(pya.QColor(net_colour))
+    wire.setWidthF(1.6)
+    painter.setPen(wire)
+    for x1, y1, x2, y2 in segments:
+        painter.drawLine(pya.QPointF(*to_image(x1, y1)), pya.QPointF(*to_image(x2, y2)))
+if "taken" in cells:
+    ring = pya.QPen(pya.QColor("#000000"))
+    ring.setWidthF(1.0)
+    painter.setPen(ring)
+    painter.setBrush(pya.QBrush(pya.QColor(taken_colour)))
+    for box in cells["taken"]:
+        rect = image_rect(box)
+        painter.drawRect(pya.QRectF(rect.x - 2, rect.y - 2, rect.width + 4, rect.height + 4))
 
 outline = pya.QPen(pya.QColor("#000000"))
 outline.setWidthF(1.5)
@@ -441,6 +522,8 @@ for key, label, colour in legend:
         label = "u_lane[%d..%d]" % (lanes[0], lanes[-1])
     if count:
         entries.append(("cells", key, "%s (%s)" % (label, format(count, ",")), colour))
+if segments:
+    entries.append(("pin", None, "wire of the %d nets changed" % len(marked_nets), net_colour))
 entries.append(("sram", None, "SRAM macro (%d)" % len(srams), sram_fill))
 entries.append(("pin", None, "input pin", input_colour))
 entries.append(("pin", None, "output pin", output_colour))

@@ -117,6 +117,12 @@ step compact-placed make compact-check-placed THREADS="$threads"
 step compact-floorplan make compact-check-floorplan THREADS="$threads"
 step compact-equivalence make compact-equivalence THREADS="$threads"
 
+# Release 1.4, the metal-only change on release 1.3: its patched copy,
+# then lock, design and bench of its configuration
+step compact-eco-sources make compact-eco-sources
+step compact-eco-function signoff run signoff/enfield_dls_compact_eco.toml --only lock,design,bench \
+    --out build/signoff-ci-compact-eco
+
 # Equivalence, scan shift and four-state reset
 step equivalence make equivalence THREADS="$threads"
 step scan make scan-check THREADS="$threads"

@@ -174,3 +174,9 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The stage's plan changes 29 nets: 14 new, 9 tapped and 7 that lose a
+# pin, one of them also tapped (build/compact_eco/patch/plan.rpt)
+[[goal]]
+figure = "nets_rerouted"
+max    = 29
