@@ -338,7 +338,7 @@ class Comparison:
         self.tolerance = {"ps": tolerance_ps, "fF": tolerance_ff}
         self.problems = []
         self.kinds = {}
-        self.pins = self.arcs = self.tables = self.values = 0
+        self.pins = self.arcs = self.tables = self.values = self.regrids = 0
         self.largest = {"ps": (0.0, "none"), "fF": (0.0, "none")}
 
     def problem(self, kind, text):
@@ -409,9 +409,12 @@ class Comparison:
     def table(self, where, reference, candidate):
         self.tables += 1
         if [axis[0] for axis in reference["axes"]] != [axis[0] for axis in candidate["axes"]] or \
-                reference["shape"] != candidate["shape"]:
+                len(reference["axes"]) > 2:
             self.problem("table shapes", "%s: axes %s, the reference's %s" % (
                 where, describe_axes(candidate), describe_axes(reference)))
+            return
+        if reference["shape"] != candidate["shape"]:
+            self.regridded(where, reference, candidate)
             return
         for number, (ref_axis, axis) in enumerate(zip(reference["axes"], candidate["axes"]), 1):
             for place, (a, b) in enumerate(zip(ref_axis[2], axis[2])):
@@ -419,6 +422,60 @@ class Comparison:
         for place, (a, b) in enumerate(zip(reference["values"], candidate["values"])):
             self.values += 1
             self.number("ps", a, b, "%s %s" % (where, cell_of(place, reference["shape"])))
+
+
+    # The view writer picks each arc's index points from its own delays, so
+    # two views of one arc may sample it on other grids. Each table is then
+    # read at the other's points, by linear interpolation along each axis;
+    # both must span the same range.
+    def regridded(self, where, reference, candidate):
+        self.regrids += 1
+        for number, (ref_axis, axis) in enumerate(zip(reference["axes"], candidate["axes"]), 1):
+            for end, (a, b) in (("first", (ref_axis[2][0], axis[2][0])), ("last", (ref_axis[2][-1], axis[2][-1]))):
+                self.number(axis[1], a, b, "%s index_%d %s point" % (where, number, end))
+        for source, target, name in ((candidate, reference, "the reference's"), (reference, candidate, "the candidate's")):
+            for place, point in enumerate(grid_points(target)):
+                value = interpolate(source, point)
+                self.values += 1
+                own = target["values"][place]
+                a, b = (own, value) if target is reference else (value, own)
+                self.number("ps", a, b, "%s at %s point %s" % (where, name, cell_of(place, target["shape"])))
+
+
+def grid_points(table):
+    axes = [axis[2] for axis in table["axes"]]
+    if len(axes) == 1:
+        return [(x,) for x in axes[0]]
+    return [(x, y) for x in axes[0] for y in axes[1]]
+
+
+def interpolate(table, point):
+    axes = [axis[2] for axis in table["axes"]]
+
+    def bracket(values, x):
+        for index in range(len(values) - 1):
+            if x <= values[index + 1] or index == len(values) - 2:
+                low, high = values[index], values[index + 1]
+                return index, (x - low) / (high - low) if high != low else 0.0
+        return 0, 0.0
+
+    if len(axes) == 1:
+        if len(axes[0]) == 1:
+            return table["values"][0]
+        index, weight = bracket(axes[0], point[0])
+        return table["values"][index] * (1 - weight) + table["values"][index + 1] * weight
+    columns = len(axes[1])
+    row, row_weight = bracket(axes[0], point[0]) if len(axes[0]) > 1 else (0, 0.0)
+    column, column_weight = bracket(axes[1], point[1]) if columns > 1 else (0, 0.0)
+
+    def value(i, j):
+        i = min(i, len(axes[0]) - 1)
+        j = min(j, columns - 1)
+        return table["values"][i * columns + j]
+
+    top = value(row, column) * (1 - column_weight) + value(row, column + 1) * column_weight
+    bottom = value(row + 1, column) * (1 - column_weight) + value(row + 1, column + 1) * column_weight
+    return top * (1 - row_weight) + bottom * row_weight
 
 
 def describe(key):
@@ -461,6 +518,9 @@ def main():
     else:
         print("lib_arcs_same: %d pins, %d arcs, %d tables, %d values compared" % (
             comparison.pins, comparison.arcs, comparison.tables, comparison.values))
+        if comparison.regrids:
+            print("lib_arcs_same: %d tables sampled on other index points, compared at both grids by interpolation"
+                  % comparison.regrids)
         for unit in ("ps", "fF"):
             size, where = comparison.largest[unit]
             print("lib_arcs_same: largest difference %.4g %s (tolerance %g)%s" % (
