@@ -258,3 +258,32 @@ $(CE_LAYOUT_PNG): $(CE_FINAL_DEF) flow/layout_picture.py
 	    > $(CE_PATCH_DIR)/changed_nets.txt
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/layout_picture.py -rd def=$(CE_FINAL_DEF) -rd png=$@ \
 	    -rd taken=$(CE_TAKEN) -rd nets=$(CE_PATCH_DIR)/changed_nets.txt
+
+# ----------------------------------------------------------------------------
+# DRC windows of the change
+# ----------------------------------------------------------------------------
+
+# The sign-off DRC deck draws 38 of the die's 187 windows. The whole run
+# (its default draw) and the runs with the seeds below draw, between them,
+# every window that holds a new shape of the change (R19); the script fails
+# if a new shape lies in no drawn window.
+CE_DRC_SEEDS = 1 2 3
+CE_DRC_RUNS  = build/signoff/enfield_dls_compact_eco $(foreach seed,$(CE_DRC_SEEDS),build/signoff-drc-seed-$(seed))
+CE_DRC_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+.PHONY: compact-eco-drc-seeds compact-eco-drc-windows
+
+compact-eco-drc-seeds:
+	status=0; pids=""; \
+	for seed in $(CE_DRC_SEEDS); do \
+	    signoff run $(CE_SIGNOFF) --only drc --seed $$seed -j 4 --out build/signoff-drc-seed-$$seed \
+	        > build/signoff-drc-seed-$$seed.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^SIGNOFF\|^PASS  drc\|^FAIL  drc" $(foreach seed,$(CE_DRC_SEEDS),build/signoff-drc-seed-$(seed).log); \
+	exit $$status
+
+compact-eco-drc-windows: compact-eco-drc-seeds
+	$(CE_DRC_PYTHON) scripts/drc_windows.py --start $(CE_START_DEF) --final $(CE_FINAL_DEF) \
+	    --nets $(CE_PATCH_DIR)/changed_nets.txt --runs $(CE_DRC_RUNS) --report $(CE_DIR)/reports/drc_windows.rpt

@@ -179,4 +179,5 @@ signoff: $(FINAL_GDS) $(LAYOUT_PNG) views eco-views fast-views fast-layout-pictu
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(COMPACT_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(CE_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory compact-eco-drc-windows || status=1; \
 	exit $$status
