@@ -410,3 +410,98 @@ or run that covers it.
      - Floorplan check of the level in CI (68.57% against 68.57 +- 1);
        the ``die_area_um2`` goal in sign-off (17,496 um2 against at most
        17,714.7)
+
+7 Release 1.4 findings
+======================
+
+The findings below were raised against the metal-only change (plan,
+section 14) before it was issued, from the change's plan, the sign-off
+command's help and the released release 1.3. Each has its fix and the
+check or run that covers it.
+
+.. list-table:: Release 1.4 findings
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-01
+     - ``OVERRUNS`` and ``RTX_DROPS`` made to saturate at 65,535 and
+       clear only on a core reset go blind: software that reads them by
+       differences gets min(C + N, 65,535) - C, so once a lifetime count
+       reaches 65,535 every later burst reads zero, and the only clear
+       also stops the decision and clears the throughput banks.
+     - high
+     - The counters stay as they are and still wrap. The change is the
+       read-only ``ALERT`` register at 0x0C, set by each overrun or
+       dropped request and cleared by its read; an event in the read's
+       capture cycle leaves it set. No run of releases 1.0 and 1.1 reads
+       or writes 0x0C, and ``STATUS`` keeps bits 15:1 at zero.
+     - The release 1.4 bench: set by each event kind, cleared by a read
+       and by a core reset, kept by a write and by reads of other
+       addresses, an event in the capture cycle reported by the next
+       read, several events read once, and ``ALERT`` read at the end of
+       every case; release 1.1's twelve runs unchanged (R19)
+   * - MO-02
+     - A second RTL patch put in ``eco/`` is applied by release 1.1's
+       make include (``$(wildcard eco/*.patch)``) to ``build/eco/src``,
+       which is release 1.1's ECO source and release 1.3's RTL: release
+       1.3 would be synthesized again with the change, its rebuilt views
+       would fail, release 1.4's frozen start would be a layout never
+       released, and release 1.1's patch and views would change.
+     - high
+     - Release 1.4's patches, cases and design description live in
+       ``compact_eco/`` and ``tests/cases/compact_eco/``, and are applied
+       to a copy of release 1.1's patched sources in
+       ``build/compact_eco/src``.
+     - ``[[rebuilt]]`` and SIGNOFF PASS of releases 1.0 to 1.3 in the
+       same ``make signoff``; release 1.1's frozen check; release 1.3's
+       routed DEF compared byte for byte with R17's (R20)
+   * - MO-03
+     - Rerouting a changed net destroys its shapes on held layers: the
+       overrun event with the reset folded in (``_7282_``) has M6 wire
+       and V5 vias, and the reset buffer net ``net2807`` runs on M6 and
+       M7, so destroying them and routing them on M1 to M5 fails the
+       frozen check on V5 and M6.
+     - high
+     - Each changed net is edited in place: the stage cuts only the
+       stubs at the pins that leave a net, routes the patch's nets with
+       every other net held as special wiring and the tapped nets' own
+       wiring kept, and adds only the new shapes, none on V5 and above.
+       The candidate nets' layers were read from release 1.3's DEF, and
+       the decode taps that run on M6 were replaced by equal nets below.
+     - ``frozen`` with layers V5 to M9 against release 1.3's routed
+       database; ``make compact-eco-shapes``, the shapes changed per
+       layer (R19)
+   * - MO-04
+     - Synthesis merged the events into the counters' logic: no
+       overrun-event net without the reset exists, the drop event exists
+       only as the push decode, and a patch derived from the RTL names
+       nets that the netlist doesn't have. Only two spare groups lie
+       within 15 um of ``u_regs``, with four NAND-type and four NOR-type
+       gates between them.
+     - medium
+     - The patch is read off release 1.3's netlist (``compact_eco/patch.toml``,
+       each tap checked against its driver), the gates are counted
+       against the seven groups within 30 um, and the paths through the
+       x1 spare gates are timed at SS before the wiring and again after.
+     - ``equiv`` against the resynthesized release 1.4 netlist and
+       ``rtl`` against its RTL; setup at SS and hold at SS and FF of the
+       level; the stage's plan and estimate reports (R19)
+   * - MO-05
+     - The project's spare-cell check fails any spare gate with an input
+       off its tie net or an output that drives a net, which every spare
+       gate that the change takes is.
+     - medium
+     - ``scripts/spare_cells.py check --taken`` reads the stage's list of
+       taken cells: a taken cell drives its net and keeps its unused
+       inputs on its own group's tie cell, the rest keep release 1.3's
+       rules, and the cells left per group are reported. It failed on a
+       taken cell with a floating input.
+     - The spare-cell check in release 1.4's project checks (R19)
+
+The new cases could not be added as runs beyond release 1.1's twelve;
+this repeats ECO-03, and the change groups them into runs 9 and 10.

@@ -11,17 +11,20 @@ Enfield-DLS integration notes
 These notes cover release 1.1, which the chip takes at 983.04 MHz,
 release 1.2, the speed grade of the same function for the chip variant
 whose ``core_clk`` runs at 1105.92 MHz, release 1.3, the compact
-derivative of the same function at 983.04 MHz, and release 1.0, which
-stays buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO on the
+derivative of the same function at 983.04 MHz, release 1.4, release
+1.3 with the ``ALERT`` register made in metal alone, and release 1.0,
+which stays buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO on the
 routed release 1.0 macro, and keeps its outline, pins and supply straps.
 Release 1.2 implements release 1.1's logic again from synthesis to GDS
 at the faster clock, and keeps release 1.1's outline, pins, pin order
 and M9 supply straps, so it drops into the same row of four. Release 1.3
 implements release 1.1's logic again from synthesis to GDS in a smaller
 outline, with spare cells; it is not a drop-in, and the chip places the
-row again from its LEF. The figures of release 1.0 come from run R10 of
-the run records, those of release 1.1 from run R13, those of release
-1.2 from run R15 and those of release 1.3 from run R17.
+row again from its LEF. Release 1.4 is a drop-in for release 1.3 (section
+9). The figures of release 1.0 come from run R10 of the run records,
+those of release 1.1 from run R13, those of release 1.2 from run R15,
+those of release 1.3 from run R17 and those of release 1.4 from run
+R19.
 
 1 Placement and abutment
 ========================
@@ -94,9 +97,11 @@ committed, release 1.1's in ``views_1.1/``, release 1.2's in
 from ``build/compact/views/``) and release 1.0's in ``views/``, and each
 release's sign-off run checks that its committed views equal the ones
 just built. The chip takes ``views_1.1/`` at 983.04 MHz, ``views_1.2/``
-at 1105.92 MHz and ``views_1.3/`` where the compact row is placed.
-Release 1.3's folder also holds the spare-cell map, ``spare_cells.csv``
-(section 8).
+at 1105.92 MHz and ``views_1.3/`` where the compact row is placed, or
+``views_1.4/`` (``make compact-eco-views``, from
+``build/compact_eco/views/``) once the compact row takes release 1.4.
+Release 1.3's and 1.4's folders also hold the spare-cell map,
+``spare_cells.csv`` (sections 8 and 9).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -349,6 +354,16 @@ block is idle or during a decision: a write during a decision applies to
 that slot's update sweep, and a write during the sweep applies from the
 next one.
 
+Release 1.4 adds ``ALERT`` at address 0x0C, read-only with reset value 0
+(section 9). Software learns from one read whether any overrun or
+dropped retransmission request happened since its last read of
+``ALERT``, where releases 1.1 to 1.3 need both counters read and their
+differences taken. The read clears the bit, so a read that returns 1
+should be followed by reads of ``OVERRUNS`` and ``RTX_DROPS`` for the
+counts. Only one reader (one software thread per copy) should read
+``ALERT``, since each read consumes the bit. On releases before 1.4 the
+address reads zero.
+
 6 Power
 =======
 
@@ -579,9 +594,72 @@ with every base layer left as it is:
    net that it must drive, after disconnecting that net's old driver.
    For a spare flop, D leaves the TIELO net for its new data; its clock,
    scan enable and chain stay as they are.
-3. Destroy the wires of every net whose pins changed, route those nets
-   again with the others held, and check the routing and the timing as
-   after any ECO. Inputs left on the tie nets keep the unused gates at a
-   known level.
+3. Edit every net whose pins changed in place: cut only the wire that
+   reached a pin leaving it, route the new connections with every other
+   net held, and add only the new shapes, so that no shape on a held
+   layer moves (section 9 gives the stage that does this). Check the
+   routing and the timing as after any ECO. Inputs left on the tie nets
+   keep the unused gates at a known level.
 4. A spare flop taken into use keeps its place in its chain, so the
    chains and their lengths do not change.
+
+9 Release 1.4, a metal-only drop-in for release 1.3
+===================================================
+
+Release 1.4 is release 1.3 with the ``ALERT`` register (section 5), made
+on release 1.3's routed layout by changing metal alone. The chip swaps it
+into the compact row without placing anything again: outline, pins, pin
+order, LEF, clock tree, scan chains and every cell and its place are
+release 1.3's. ``make compact-eco-drop-in`` compares the views: the LEF
+and pin order equal ``views_1.3/`` but for the header line, and every
+port arc of the SS, TT and FF views lies within 0.46 ps of release 1.3's
+(R19). Clock insertion, the reset budgets of section 4 and the scan
+chains of section 7 are release 1.3's.
+
+Only the masks of V1 to V4 and M2 to M5 change. M1 and every mask from V5
+up are release 1.3's, and so are the base layers.
+
+.. list-table:: Masks of release 1.4
+   :header-rows: 1
+
+   * - Masks
+     - Release 1.4
+   * - Base layers (wells, implants, poly, contacts)
+     - release 1.3's
+   * - M1
+     - release 1.3's
+   * - V1, M2, V2, M3, V3, M4, V4, M5
+     - new: 310 shapes added and 47 removed, on 29 nets
+   * - V5, M6, V6, M7, V7, M8, V8, M9
+     - release 1.3's
+
+The change takes 14 gates and one flop of three spare groups;
+``views_1.4/spare_cells.csv`` marks them. Every other group is as in
+release 1.3, with 8 gates and 2 flops.
+
+.. list-table:: Spare cells taken and left
+   :header-rows: 1
+
+   * - Group
+     - Taken
+     - Left
+   * - r0c4
+     - ``nand2``, ``inv0``, ``oai22``
+     - 5 gates, 2 flops
+   * - r0c5
+     - ``flop0``, ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``aoi22``,
+       ``oai22``
+     - 2 gates (``buf``, ``xor2``), 1 flop
+   * - r1c5
+     - ``nor2``, ``inv0``, ``inv1``, ``nand2``, ``oai22``
+     - 3 gates (``aoi22``, ``buf``, ``xor2``), 2 flops
+   * - 42 other groups
+     - none
+     - 8 gates, 2 flops each
+   * - Total
+     - 15
+     - 346 gates, 89 flops
+
+A later metal-only change should start from release 1.4's routed layout
+and map, since the groups around ``u_regs`` have few gates left.
+

@@ -1129,3 +1129,228 @@ chain of 67 hold all 10,421 scan flops: every register with a scan twin,
 the 59 registers of the 1.1 ECO and the 90 spare flops. The four
 asynchronously asserting flops of the reset synchronizers have no scan
 twin, as in every release.
+
+14 Release 1.4, the metal-only ALERT change
+===========================================
+
+Release 1.4 is release 1.3 with one register added, ``ALERT`` (interface,
+sections 5.2 and 6), made on release 1.3's routed layout in metal alone.
+The chip's base-layer masks and its masks from V5 up are made from
+release 1.3, so the change adds, removes, moves and resizes no cell and
+draws only M2 to M5 and the vias V1 to V4. It is a drop-in for release
+1.3: the same outline, pins, pin order, LEF, clock tree and chains.
+Releases 1.0 to 1.3 stay as they are. The figures below come from run R19
+of the run records.
+
+14.1 Function and sources
+-------------------------
+
+``compact_eco/rtl.patch`` changes ``dls_regs`` alone: one flag register,
+its next state ``!reset & (overrun | drop | (flag & !clear))`` with
+``clear = access & !access_write & (access_addr == 8'h0C)``, and the read
+of 0x0C. ``compact_eco/compact_eco.mk`` copies release 1.1's patched
+sources (``build/eco/src``) to ``build/compact_eco/src`` and applies the
+RTL and bench patches there, so release 1.1's ECO sources, which are
+also release 1.3's RTL, do not change. The copy is synthesized with
+release 1.1's script; that netlist is the reference of the equivalence
+check and is never placed. The bench keeps release 1.1's twelve runs:
+the new cases ride in runs 9 and 10 with release 1.1's ECO cases.
+
+14.2 Patch
+----------
+
+No tool derives the patch. It is read off release 1.3's netlist, not the
+RTL, since synthesis folded the events into the counters' logic: the
+overrun event reaches ``OVERRUNS`` already ANDed with the reset, and the
+drop event exists only as the push decode that feeds ``RTX_DROPS``.
+``compact_eco/patch.toml`` names each net that the patch taps and the pin
+that drives it, and the stage refuses a netlist in which a driver
+differs. A tap whose net runs on M6 or above is avoided where a net of
+the same function lies lower, since the router joins new loads to a
+net's wire wherever it is nearest (section 14.4); the address decode is
+therefore taken as ``access_addr[7:4] == 0`` and ``access_addr[3:0] ==
+4'hC`` in true form.
+
+.. list-table:: Nets of release 1.3 that the patch taps
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Tap
+     - Net (driver)
+     - Function
+   * - ``hi0``
+     - ``u_regs._0344_`` (``u_regs._1054_``)
+     - ``access_addr[7:4] == 0``, the read multiplexer's decode
+   * - ``lo12``
+     - ``u_regs.g_rate[12].u_gate._01_`` (its ``_03_``)
+     - ``access_addr[3:0] == 4'hC``, from the write decode of rate entry 12
+   * - ``access``
+     - ``net1003`` (``rebuffer1011``)
+     - the capture enable of ``core_rdata``
+   * - ``write_n``
+     - ``u_regs._0091_`` (``access_write`` QN)
+     - ``!access_write``
+   * - ``drop``
+     - ``u_regs._0704_`` (``u_regs._1414_``)
+     - ``push & push_drop``, the push decode that feeds ``RTX_DROPS``
+   * - ``nr``
+     - ``net2807`` (``rebuffer2815``)
+     - ``!reset``
+   * - ``ovr_r``
+     - ``_7282_`` (``_8755_``)
+     - ``overrun & !reset``
+   * - ``rd0``
+     - ``u_regs._0362_`` (``u_regs._1072_``)
+     - bit 0 of release 1.3's read data
+   * - ``flag_n``
+     - ``scan_chain4_1380`` (``spare_r0c5_flop0`` QN)
+     - the inverted flag, which also feeds the next flop of chain 4
+
+The flag is ``spare_r0c5_flop0``, already on clock leaf 45 of
+``core_clk`` and on chain 4, whose D leaves the group's TIELO net for the
+next state. The logic takes 14 gates of three groups. AOI22 and OAI22
+serve as 2-input gates: with A2 and B2 left on the group's TIEHI an AOI22
+is ``NOR2(A1, B1)``, and with A2 and B2 left on TIELO an OAI22 is
+``NAND2(A1, B1)``. Read data bit 0 of the capture multiplexer
+(``u_regs._1073_/A1``) moves from ``rd0`` to the new read term.
+
+.. list-table:: Spare gates taken
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Cell
+     - Function
+   * - ``spare_r0c4_nand2``
+     - ``decn = NAND2(hi0, lo12)``
+   * - ``spare_r0c4_inv0``
+     - ``dec = INV(decn)``
+   * - ``spare_r0c4_oai22``
+     - ``selectn = NAND2(dec, flag)``
+   * - ``spare_r0c5_inv0``
+     - ``flag = INV(flag_n)``
+   * - ``spare_r0c5_nand2``
+     - ``readn = NAND2(access, write_n)``
+   * - ``spare_r0c5_nor2``
+     - ``clear = NOR2(decn, readn)``
+   * - ``spare_r0c5_aoi22``
+     - ``keep = NOR2(flag_n, clear)``
+   * - ``spare_r0c5_inv1``
+     - ``rd0n = INV(rd0)``
+   * - ``spare_r0c5_oai22``
+     - ``read = NAND2(rd0n, selectn)``, to ``u_regs._1073_/A1``
+   * - ``spare_r1c5_nor2``
+     - ``quiet = NOR2(drop, keep)``
+   * - ``spare_r1c5_inv0``
+     - ``held = INV(quiet)``
+   * - ``spare_r1c5_nand2``
+     - ``heldn = NAND2(nr, held)``
+   * - ``spare_r1c5_inv1``
+     - ``ovr_rn = INV(ovr_r)``
+   * - ``spare_r1c5_oai22``
+     - ``next = NAND2(ovr_rn, heldn)``, to the flag's D
+
+14.3 Mapping and reach
+----------------------
+
+Seven groups lie within 30 um of the mean place of ``u_regs``'s cells
+(87.4, 17.0 um): r0c4 at 8.8 um, r0c5 at 12.5 um, r1c4, r1c5 at 20.8 um,
+r0c3, r1c3 and r0c6. The patch takes the three nearest groups that hold
+the taps: r0c5 beside the read multiplexer and the access flops, r0c4
+west of it by the rate decode, and r1c5 north of it by the push decode,
+the reset buffers and the overrun event. Every new net is shorter than
+the 40 um half perimeter above which the stage asks for a spare buffer;
+the longest are ``next`` and ``keep`` between r0c5 and r1c5 (25.3 and
+24.4 um).
+
+.. list-table:: Spare cells needed against those in reach
+   :header-rows: 1
+
+   * - Kind
+     - Needed
+     - In the seven groups
+   * - NAND2 and OAI22
+     - 6
+     - 14
+   * - NOR2 and AOI22
+     - 3
+     - 14
+   * - INV
+     - 5
+     - 14
+   * - Flops
+     - 1
+     - 14
+
+Before anything is wired the stage times the paths through the spare
+gates at SS with wires estimated from the placement: +69.4 ps into
+``core_rdata[0]`` and +250.4 ps into the flag. On the routed, extracted
+layout they are +75.9 ps (release 1.3: +135.9 ps on that endpoint) and
++223.4 ps; hold through the spare gates is at least +85.4 ps at FF.
+
+14.4 Wiring in place
+--------------------
+
+A plain incremental route moves neighbouring nets and the clock trunks,
+and destroying a changed net's wires would lose its shapes on held
+layers (``net1638``, ``net2807`` and ``_7282_`` run on M6 and M7). Each
+changed net is therefore edited where it lies:
+
+1. ``cut`` removes from release 1.3's DEF the pins that change nets (the
+   spare inputs that leave their tie nets, the flag's D and
+   ``u_regs._1073_/A1``) and the wire that reached them: the via on the
+   pin, and from there every dead end back to the last branch. No held
+   shape is ever cut. Seven nets lose a pin.
+2. A scratch session reads the cut DEF, applies the patch's connections,
+   and makes every other net special, its shapes kept as special wiring,
+   so that the router treats them as fixed and leaves them where they
+   are. It then routes the 23 nets of the patch, the 14 new ones and the
+   9 tapped ones with their own wiring kept, on M2 to M5 alone.
+3. ``splice`` takes from the scratch DEF only the new shapes of each net
+   (an old segment split at a new joint counts as old), appends them to
+   the cut DEF, refuses any new shape on V5 and above, and checks every
+   changed net for a single piece of metal.
+4. The final database is release 1.3's own with the patch's connections
+   and the 29 changed nets' wiring written into it, so every other net,
+   cell, pin and view is release 1.3's byte for byte. A database read
+   back from the DEF instead listed the supply pins first in the LEF and
+   changed one table axis in the timing views (R19).
+
+Two ways of routing a tap from a pin of its own were tried first and
+left violations at the pins they started from (R19).
+
+.. list-table:: Shapes changed against release 1.3 (``make compact-eco-shapes``)
+   :header-rows: 1
+
+   * - Layer
+     - Added
+     - Removed
+   * - V1
+     - 38
+     - 24
+   * - M2
+     - 49
+     - 14
+   * - V2
+     - 45
+     - 6
+   * - M3
+     - 50
+     - 3
+   * - V3
+     - 49
+     - 0
+   * - M4
+     - 39
+     - 0
+   * - V4
+     - 27
+     - 0
+   * - M5
+     - 13
+     - 0
+   * - M1 and V5 to M9
+     - 0
+     - 0
+
+The 29 changed nets are the plan's figure, and the level's goal bounds
+``nets_rerouted`` by it.

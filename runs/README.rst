@@ -297,3 +297,33 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,384
      - r18_release
+   * - R19, release 1.4, wiring trials a to e
+     - working tree before 20d721e
+     - scratch route of the patch's nets
+     - not timed
+     - not timed
+     - not timed
+     - the patch's 23 nets alone
+     - 12 to 76 markers (a to d); e 0, with new shapes on M6 and V5
+     - 7,384
+     - r19_metal_eco
+   * - R19, release 1.4, first whole run
+     - working tree before 20d721e, trial f
+     - sign-off, whole (rebuilt and record failed)
+     - +70.7
+     - 0
+     - +9.8
+     - release 1.3's
+     - 0
+     - 7,384
+     - r19_metal_eco
+   * - R19, release 1.4
+     - 20fbccc
+     - sign-off, whole, SIGNOFF PASS; drc seeds 1 to 3
+     - +70.7
+     - 0
+     - +9.8
+     - release 1.3's
+     - 0
+     - 7,384
+     - r19_metal_eco

@@ -27,6 +27,20 @@ enfield_dls_compact,setup_slack_ns,0.070722
 enfield_dls_compact,synth_cells,39948
 enfield_dls_compact,timed_endpoints,42468
 enfield_dls_compact,wire_length_um,273879
+enfield_dls_compact_eco,bench_decision_cycles,2294
+enfield_dls_compact_eco,cell_area_um2,7384.29
+enfield_dls_compact_eco,core_area_um2,17147.8
+enfield_dls_compact_eco,die_area_um2,17496
+enfield_dls_compact_eco,excepted_endpoints,3918
+enfield_dls_compact_eco,exceptions,10
+enfield_dls_compact_eco,hold_slack_ns,0.009838
+enfield_dls_compact_eco,max_delays_ns,11.0173
+enfield_dls_compact_eco,period_ns,1.01725
+enfield_dls_compact_eco,power_mw,36.2756
+enfield_dls_compact_eco,setup_slack_ns,0.070733
+enfield_dls_compact_eco,synth_cells,39867
+enfield_dls_compact_eco,timed_endpoints,42470
+enfield_dls_compact_eco,wire_length_um,274050
 enfield_dls_eco,bench_decision_cycles,2294
 enfield_dls_eco,cell_area_um2,7316.55
 enfield_dls_eco,core_area_um2,21751.5

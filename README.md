@@ -11,11 +11,14 @@ placed cells) and release 1.2 at 1105.92 MHz (43,459 placed cells), which
 drop into the same row of four abutted copies, and release 1.3, the
 compact derivative at 983.04 MHz in 79% of the area (44,999 placed cells,
 540 of them spare cells), for a chip floorplan that places a narrower
-row.
+row. Release 1.4 is release 1.3 with the `ALERT` register, made on
+release 1.3's routed layout in metal alone on 15 of those spare cells, a
+drop-in for release 1.3.
 
-![Routed layout of release 1.3 (R17): SRAMs, cells by unit, spare-cell groups and pins](runs/r17_layout.png)
+![Routed layout of release 1.4 (R19): SRAMs, cells by unit, spare-cell groups, the spare cells that the change took (red) and the wires of the 29 nets that it changed (black)](runs/r19_layout.png)
 
-Release 1.2's layout is in `runs/r15_layout.png`.
+Release 1.3's layout is in `runs/r17_layout.png` and release 1.2's in
+`runs/r15_layout.png`.
 
 ## Status
 
@@ -25,9 +28,55 @@ Release 1.2's layout is in `runs/r15_layout.png`.
 | 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16 and R18) |
 | 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18) |
 | 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18) |
+| 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | see below | SIGNOFF PASS on the layout of 20fbccc (R19) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
+
+### Release 1.4, the metal-only ALERT change on release 1.3
+
+Release 1.4 adds one read-only register, `ALERT` at 0x0C (interface,
+sections 5.2 and 6): bit 0 is set by every overrun strobe and every
+dropped retransmission request, and cleared by a ring read of `ALERT` or
+a core reset, so software learns from one read whether anything was
+lost since its last look. The chip's base-layer masks are made from
+release 1.3, so the change is made on release 1.3's routed layout in
+metal alone: no cell is added, removed, moved or resized, and M1 and
+every mask from V5 up stay as they are. It is a drop-in for release 1.3
+(`views_1.4/`, whose LEF and pin order equal `views_1.3/`'s). The RTL
+change is a second patch on release 1.1's patched RTL, in
+`compact_eco/` with its bench patch, cases (`tests/cases/compact_eco/`),
+design description, make targets and the patch on release 1.3's netlist
+(`compact_eco/patch.toml`); the sign-off configuration is
+`signoff/enfield_dls_compact_eco.toml` (level `enfield_dls_compact_eco`,
+with release 1.3's locked limits and release 1.3's routed layout as its
+frozen start). The plan's section 14 describes the change as built, and
+`runs/r19_metal_eco.rst` has the wiring trials and the runs.
+
+The figures below come from R19, on the layout that commit 20fbccc
+builds (`make compact-eco-gds compact-eco-views`).
+
+| Target | Specification | Release 1.4 | Run |
+|---|---|---|---|
+| Metal only | no cell added, removed, resized or moved; base layers, clock tree, pins, pin order, outline and V5 to M9 held | 0, 0, 0, 0; every held item unchanged (`frozen`) | R19 |
+| Nets rerouted | at most the stage plan's 29 | 29 (14 new, 15 edited in place) | R19 |
+| Shapes changed | per layer, by a project script | 310 added and 47 removed, on V1 to M5 alone | R19 own check |
+| Spare cells | taken cells drive their nets, unused inputs on their own group's tie | 14 gates of groups r0c4, r0c5, r1c5 and one flop; 346 gates and 89 flops left | R19 own check |
+| Clock | 983.04 MHz (1017.25 ps) | setup slack +70.7 ps at SS with 5% OCV, TNS 0; new paths +75.9 ps (`core_rdata[0]`) and +223.4 ps (the flag) | R19 |
+| Hold | SS and FF | +38.1 ps at SS, +9.8 ps at FF; new paths at least +85.4 ps at FF | R19 |
+| Shift mode | 100 MHz | setup +3.42 ns, hold +38.1 ps at SS | R19 |
+| core_clk insertion and skew at SS | at most 350 and 80 ps | 223.3 and 25.2 ps over all 10,363 sinks | R19 own check |
+| Static IR drop of the macro | at most 1.25% a rail | 0.84% (5.9 mV) | R19 |
+| Utilization | release 1.3's cap, 74% | 72.7% | R19 own check |
+| Scan | every register on a chain, chains as in release 1.3 | 10,421 of 10,421 scan flops on release 1.3's eight chains | R19 own check |
+| Equivalence | resynthesized release 1.4 netlist and the RTL | 10,418 registers, 77 outputs and 551 macro inputs proved, both ways | R19 |
+| Drop-in | LEF and pin order as release 1.3's, port arcs within 1 ps | equal; all 476 arcs within 0.46 ps at SS, TT and FF | R19 own check |
+| DRC | every window that holds a new shape drawn | all 628 new shapes in windows drawn by the whole run and seeds 1 to 3, all clean | R19 |
+| Routing, LVS | clean | 0 router violations, 0 wiring faults, LVS clean | R19 |
+| Function | release 1.1's twelve runs, the new cases grouped in | pass; gate simulation 24 of 24 | R19 |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines, 99.7% branches; 28 of 30, 20 of 20 | R19 |
+| Timing models, four-copy row, reset | within 10 ps; arrayable; 12 four-state runs | 2,808 figures within 10 ps; 3 seams clean; 12 pass | R19 own check |
+| Power | none | 36.3 mW on the workload at TT, 0.91 mW of it leakage | R19 |
 
 ### Release 1.3, the compact derivative at 983.04 MHz
 
@@ -203,9 +252,15 @@ checkout as release 1.1.
   1.3 has the same split, and the chip's grid analysis must be done again
   for its narrower row.
 - Release 1.3: the four reset-synchronizer flops are its only registers
-  off the chains, as in every release. Its spare cells have been checked
-  for place, ties, clocks and chains (`scripts/spare_cells.py`); no
-  metal-only change has been made with them yet.
+  off the chains, as in every release. Release 1.4 took 15 of its spare
+  cells; the groups around `u_regs` (r0c4, r0c5, r1c5) have 5, 2 and 3
+  gates left, so a later change there must reach further.
+- Release 1.4: the project's own equivalence job (`make equivalence`)
+  gave no answer on the patched netlist, so release 1.4's equivalence
+  rests on the sign-off `equiv` and `rtl` checks. None of the drawn
+  mutants fell in the `ALERT` logic; eight faulty copies of `dls_regs`
+  that the bench caught stand in for them. The bench finds the read's
+  capture cycle by a timed search, measured at 1017.25 ps alone.
 - The DRC deck sampled 50 of the die's 247 windows (38 of 187 on release
   1.3's smaller die), and crossings were not searched in the shift mode. Both are the sign-off command's own limits.
 
@@ -222,12 +277,14 @@ checkout as release 1.1.
 | `eco/` | release 1.1 patches of the RTL and testbench, its design description and make targets |
 | `fast/` | release 1.2, the speed grade: its make targets, design description and placement trial |
 | `compact/` | release 1.3, the compact derivative: its make targets, outline and SRAM placement |
+| `compact_eco/` | release 1.4, the metal-only change: its patches, design description, patch on release 1.3's netlist and make targets |
+| `views_1.4/` | committed hand-off views of release 1.4 and its spare-cell map with the taken cells |
 | `views_1.3/` | committed hand-off views of release 1.3 and its spare-cell map |
 | `views_1.1/` | committed hand-off views of release 1.1, which the chip takes at 983.04 MHz |
 | `views_1.2/` | committed hand-off views of release 1.2, for the chip at 1105.92 MHz |
 | `views/` | committed hand-off views of release 1.0 |
 | `scripts/` | the project's own checks and the landing script |
-| `signoff/` | sign-off configurations of the four releases, locked limits of the three levels, pending list (empty) |
+| `signoff/` | sign-off configurations of the five releases, locked limits of the three levels, pending list (empty) |
 | `runs/` | table of runs, run records, report excerpts, layout pictures |
 
 ## Building and testing
@@ -245,7 +302,8 @@ of its placed netlist with release 1.1's RTL; and for release 1.3 the
 lock, design and bench checks of its configuration, its flow through
 placement with the placed-design, floorplan and spare-cell checks,
 `signoff run --early` on its placed design and the equivalence of its
-placed netlist with release 1.1's RTL.
+placed netlist with release 1.1's RTL; and for release 1.4 its patched
+sources and the lock, design and bench checks of its configuration.
 
 `make signoff` rebuilds every stage of release 1.0 from RTL to GDS and the
 hand-off views, runs the project's checks (clock tree, SRAM paths, SLVT
@@ -260,7 +318,12 @@ order against release 1.1's) and release 1.2's whole sign-off run. Then
 it builds release 1.3 in `build/compact` from synthesis to GDS and views,
 runs the same checks there (with every register on a chain, the chains
 balanced, the level's utilization cap and the spare cells) and release
-1.3's whole sign-off run. It fails if anything fails. `make eco-views` and `make fast-views` write
+1.3's whole sign-off run. Last it makes release 1.4 on release 1.3's
+routed layout in `build/compact_eco` and its views, runs release 1.3's
+checks there (with the taken spare cells, the drop-in against
+`views_1.3/` and the shapes per layer), release 1.4's whole sign-off run
+and the DRC runs with seeds 1 to 3, whose windows must hold every new
+shape. It fails if anything fails. `make eco-views` and `make fast-views` write
 release 1.1's and 1.2's views and their manifests into `build/eco/views/`
 and `build/fast/views/`, and `make eco-views-commit` and `make
 fast-views-commit` copy the text views into `views_1.1/` and `views_1.2/`.
