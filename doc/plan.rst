@@ -1311,9 +1311,8 @@ changed net is therefore edited where it lies:
    changed net for a single piece of metal.
 4. The final database is release 1.3's own with the patch's connections
    and the 29 changed nets' wiring written into it, so every other net,
-   cell, pin and view is release 1.3's byte for byte. A database read
-   back from the DEF instead listed the supply pins first in the LEF and
-   changed one table axis in the timing views (R19).
+   cell and pin is release 1.3's. A database read back from the DEF
+   instead listed the supply pins first in the LEF (R19).
 
 Two ways of routing a tap from a pin of its own were tried first and
 left violations at the pins they started from (R19).

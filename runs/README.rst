@@ -327,3 +327,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,384
      - r19_metal_eco
+   * - R20, release 1.4
+     - f1dc2bd
+     - five releases, sign-off, whole; release 1.4, release
+     - +70.7
+     - 0
+     - +9.8
+     - release 1.3's
+     - 0
+     - 7,384
+     - r20_release

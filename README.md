@@ -24,16 +24,30 @@ Release 1.3's layout is in `runs/r17_layout.png` and release 1.2's in
 
 | Release | Function | core_clk | Commit | Sign-off |
 |---|---|---|---|---|
-| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14, R16 and R18) |
-| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16 and R18) |
-| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18) |
-| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18) |
-| 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | see below | SIGNOFF PASS on the layout of 20fbccc (R19) |
+| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14, R16, R18 and R20) |
+| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16, R18 and R20) |
+| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18 and R20) |
+| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20) |
+| 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
 
 ### Release 1.4, the metal-only ALERT change on release 1.3
+
+**Release 1.4 is commit f1dc2bd, a metal-only drop-in for release 1.3.**
+From a clean checkout of f1dc2bd with an empty build folder, `make
+signoff` signed off all five releases in 101 minutes (release 1.0 with
+30 checks passed, releases 1.1 and 1.2 with 31 each, release 1.3 with
+30 and release 1.4 with 31), every project check passed on all five
+databases, and the DRC runs with seeds 1 to 3 drew every window that
+holds a new shape; `signoff run signoff/enfield_dls_compact_eco.toml
+--release` then ended in **SIGNOFF PASS** with nothing open (R20,
+`runs/r20_release.rst`). R20 rebuilt the layouts of R12, R13, R15, R17
+and R19 file for file, so the figures below, from R19, are those of the
+release. Later commits change only records and documents. CI
+(`.ci/run`, 25 steps) passed on a clean clone of f1dc2bd in 11.9
+minutes.
 
 Release 1.4 adds one read-only register, `ALERT` at 0x0C (interface,
 sections 5.2 and 6): bit 0 is set by every overrun strobe and every
@@ -54,7 +68,8 @@ frozen start). The plan's section 14 describes the change as built, and
 `runs/r19_metal_eco.rst` has the wiring trials and the runs.
 
 The figures below come from R19, on the layout that commit 20fbccc
-builds (`make compact-eco-gds compact-eco-views`).
+builds (`make compact-eco-gds compact-eco-views`) and commit f1dc2bd
+rebuilt byte for byte in R20.
 
 | Target | Specification | Release 1.4 | Run |
 |---|---|---|---|
