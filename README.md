@@ -47,6 +47,7 @@ holds a new shape; `signoff run signoff/enfield_dls_compact_eco.toml
 and R19 file for file, so the figures below, from R19, are those of the
 release. Later commits change only records and documents. CI
 (`.ci/run`, 25 steps) passed on a clean clone of f1dc2bd in 11.9
+minutes, and again on 3be6fac, the first record after it, in 11.0
 minutes.
 
 Release 1.4 adds one read-only register, `ALERT` at 0x0C (interface,
@@ -277,7 +278,10 @@ checkout as release 1.1.
   that the bench caught stand in for them. The bench finds the read's
   capture cycle by a timed search, measured at 1017.25 ps alone.
 - The DRC deck sampled 50 of the die's 247 windows (38 of 187 on release
-  1.3's smaller die), and crossings were not searched in the shift mode. Both are the sign-off command's own limits.
+  1.3's and 1.4's smaller die); for release 1.4 the runs with seeds 1 to
+  3 drew every window that holds a new shape of the change, but not the
+  rest of the die. Crossings were not searched in the shift mode. Both
+  are the sign-off command's own limits.
 
 ## Layout of the repository
 
