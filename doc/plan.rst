@@ -1283,7 +1283,7 @@ the longest are ``next`` and ``keep`` between r0c5 and r1c5 (25.3 and
 
 Before anything is wired the stage times the paths through the spare
 gates at SS with wires estimated from the placement: +69.4 ps into
-``core_rdata[0]`` and +250.4 ps into the flag. On the routed, extracted
+``core_rdata[0]`` and +229.8 ps into the flag. On the routed, extracted
 layout they are +75.9 ps (release 1.3: +135.9 ps on that endpoint) and
 +223.4 ps; hold through the spare gates is at least +85.4 ps at FF.
 

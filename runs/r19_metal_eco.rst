@@ -50,7 +50,7 @@ longest are 25.3 and 24.4 um between groups r0c5 and r1c5.
 
 ``make compact-eco-estimate`` applies the patch as connections and times
 it with wires estimated from the placement: +69.4 ps into
-``core_rdata[0]`` and +250.4 ps into the flag at SS, hold at least +89.0
+``core_rdata[0]`` and +229.8 ps into the flag at SS, hold at least +89.0
 ps at FF through the taken cells. The placement estimate of the whole
 design reads +19.9 ps, against +59.1 ps extracted for the same database,
 so only the new paths were read from it.
