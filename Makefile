@@ -43,3 +43,9 @@ include compact/compact.mk
 # ----------------------------------------------------------------------------
 
 include compact_eco/compact_eco.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.5, release 1.4's function with stopped clocks
+# ----------------------------------------------------------------------------
+
+include low_power/low_power.mk
