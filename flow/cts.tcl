@@ -24,14 +24,36 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would give the SRAMs a macro tree of their own and clock
 # them well before the registers. Their pins leave the net here and hang on
-# the register tree once it is built.
+# the register tree once it is built. Where each SRAM has a clock gate of
+# its own (SRAM_CLOCK_GATES), the gate's clock pin leaves the net instead,
+# and the gate later takes the place of the SRAM's buffer.
+set sram_gates [expr {[info exists ::env(SRAM_CLOCK_GATES)] && $::env(SRAM_CLOCK_GATES)}]
+
+proc sram_gate {sram} {
+    set net [[$sram findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+            if {[string match ICG* [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "GCLK"} {
+                return $gate
+            }
+        }
+    }
+    error "cts: the clock pin of [$sram getName] is not on a clock gate's output"
+}
+
 set sram_clocks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend sram_clocks [list $inst [[$pin getNet] getName]]
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} continue
+    if {$sram_gates} {
+        set gate [sram_gate $inst]
+        set pin  [$gate findITerm CLK]
+    } else {
+        set gate ""
+        set pin  [$inst findITerm clk]
     }
+    lappend sram_clocks [list $inst [[$pin getNet] getName] $gate]
+    $pin disconnect
 }
 
 # ----------------------------------------------------------------------------
@@ -97,8 +119,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A clock gate stands where the buffer would, with the drive of the leaf
+# buffer it sits beside, up to ICGx5.
+proc gate_master {leaf} {
+    regexp {BUFx([0-9]+)} [[$leaf getMaster] getName] -> drive
+    foreach size {5 4 3 2} {
+        if {$drive >= $size} { return ICGx${size}_ASAP7_75t_L }
+    }
+    return ICGx2_ASAP7_75t_L
+}
+
 foreach entry $sram_clocks {
-    lassign $entry sram root_name
+    lassign $entry sram root_name gate
     set clock_pin [$sram findITerm clk]
     lassign [pin_center $clock_pin] pin_x pin_y
     if {![dict exists $leaf_buffers $root_name]} {
@@ -120,6 +152,24 @@ foreach entry $sram_clocks {
     lassign [$sram getLocation] sram_x sram_y
     set side [expr {$pin_x < $sram_x + [[$sram getMaster] getWidth] / 2 ? -1 : 1}]
     set buffer_x [expr {$pin_x + $side * 2 * $dbu}]
+
+    if {$gate ne ""} {
+        $gate swapMaster [[ord::get_db] findMaster [gate_master $nearest]]
+        $gate setLocation $buffer_x $pin_y
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $parent
+        [$clock_pin getNet] setSigType CLOCK
+        if {[ungated_root $parent] ne $root_name} {
+            error "cts: the clock gate of [$sram getName] does not reach $root_name through buffers alone"
+        }
+        if {[sram_gate $sram] ne $gate} {
+            error "cts: [$sram getName] is not on the output of its clock gate [$gate getName]"
+        }
+        puts [format "cts: %s through %s (%s) on %s, %.1f um from leaf %s" [$sram getName] [$gate getName] \
+            [[$gate getMaster] getName] [$parent getName] [expr {double($best) / $dbu}] [$nearest getName]]
+        continue
+    }
+
     set name "[$sram getName]_clock_buffer"
     set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
     $buffer setLocation $buffer_x $pin_y
