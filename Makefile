@@ -11,6 +11,7 @@
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing, GDS, views and sign-off
