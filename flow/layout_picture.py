@@ -3,7 +3,7 @@
 # Picture of the routed macro, cells coloured by unit
 # ----------------------------------------------------------------------------
 # QT_QPA_PLATFORM=offscreen klayout -z -r flow/layout_picture.py -rd def=FILE.def -rd png=FILE.png
-#     [-rd taken=SPARE_TAKEN.csv -rd nets=NETS.txt]
+#     [-rd taken=SPARE_TAKEN.csv -rd nets=NETS.txt] [-rd gates=1]
 
 # Under klayout -zz there is no font database, and Qt crashes at the first
 # label. The script therefore needs -z with the offscreen platform.
@@ -42,6 +42,10 @@ if nets_file:
         fail("no net in %s" % nets_file)
 taken_colour = "#ff0000"
 net_colour = "#000000"
+
+# Clock gates, the SRAMs' own apart
+mark_gates = globals().get("gates") == "1"
+gate_colours = {"gate": "#ff00ff", "sram_gate": "#ff0000"}
 
 lef_files = [os.path.join(platform, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
 lef_files += [os.path.join(platform, "%s.lef" % name)
@@ -202,8 +206,13 @@ for statement in statements["COMPONENTS"]:
         srams.append((name.replace("\\", "").split(".")[0], master, box))
     elif name in taken_cells:
         cells.setdefault("taken", []).append(box)
+    elif mark_gates and master.startswith("ICG"):
+        cells.setdefault("sram_gate" if ".u_clock_gate." in name else "gate", []).append(box)
     else:
         cells.setdefault(unit_of(name), []).append(box)
+
+if mark_gates and not cells.get("sram_gate"):
+    fail("no SRAM clock gate in %s" % def_file)
 
 if taken_cells and len(cells.get("taken", [])) != len(taken_cells):
     fail("%d of %d taken cells found in %s" % (len(cells.get("taken", [])), len(taken_cells), def_file))
@@ -354,8 +363,11 @@ for index, unit in enumerate(sorted(unit for unit in cells
     colours[unit] = colour
     if unit == "taken":
         colour = taken_colour
+    if unit in gate_colours:
+        colour = colours[unit] = gate_colours[unit]
     label = {"other": "other cells", "spare": "spare-cell groups (spare_*)",
-             "taken": "spare cells taken by the change"}.get(unit, unit)
+             "taken": "spare cells taken by the change",
+             "gate": "register clock gates", "sram_gate": "SRAM clock gates"}.get(unit, unit)
     legend.append([unit, label, colour])
 
 # ----------------------------------------------------------------------------
@@ -398,12 +410,14 @@ if segments:
     painter.setPen(wire)
     for x1, y1, x2, y2 in segments:
         painter.drawLine(pya.QPointF(*to_image(x1, y1)), pya.QPointF(*to_image(x2, y2)))
-if "taken" in cells:
+for unit, colour in [("taken", taken_colour)] + sorted(gate_colours.items()):
+    if unit not in cells:
+        continue
     ring = pya.QPen(pya.QColor("#000000"))
     ring.setWidthF(1.0)
     painter.setPen(ring)
-    painter.setBrush(pya.QBrush(pya.QColor(taken_colour)))
-    for box in cells["taken"]:
+    painter.setBrush(pya.QBrush(pya.QColor(colour)))
+    for box in cells[unit]:
         rect = image_rect(box)
         painter.drawRect(pya.QRectF(rect.x - 2, rect.y - 2, rect.width + 4, rect.height + 4))
 

@@ -27,7 +27,7 @@ low-power-sources: $(LP_STAMP)
 
 # Release 1.4's patched copy, then the power patch. The bench is release
 # 1.4's, copied unchanged.
-$(LP_STAMP): $(CE_STAMP) $(LP_PATCHES) low_power/low_power.mk
+$(LP_STAMP): $(CE_STAMP) $(LP_PATCHES)
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
 	cp -r $(CE_SRC)/rtl $(CE_SRC)/tb $(LP_SRC)/
@@ -64,6 +64,7 @@ LP_FINAL_DEF = $(LP_FINAL_DIR)/enfield_dls.def
 LP_CHECK_DIR = $(LP_DIR)/checks
 LP_VIEWS_DIR = $(LP_DIR)/views
 LP_VIEWS_OUT = views_1.5
+LP_RESET_TABLE = Asynchronous reset pins of release 1.5
 
 # ----------------------------------------------------------------------------
 # Views
@@ -122,7 +123,7 @@ low-power-check-run:
 	    SCAN_CHECK_ARGS="--all-registers --balance 1" || status=1; \
 	$(MAKE) --no-print-directory reset-check CHECK_DIR=$(LP_CHECK_DIR) || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=$(LP_CHECK_DIR)/views_check \
-	    VIEWS_CHECK_TABLE="$(COMPACT_RESET_TABLE)" || status=1; \
+	    VIEWS_CHECK_TABLE="$(LP_RESET_TABLE)" || status=1; \
 	$(MAKE) --no-print-directory array-check ARRAY_FINAL=$(LP_FINAL_DIR) ARRAY_DIR=$(LP_CHECK_DIR)/array || status=1; \
 	$(MAKE) --no-print-directory low-power-drop-in || status=1; \
 	exit $$status
@@ -148,3 +149,30 @@ low-power-drop-in:
 
 low-power-signoff: low-power-views
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(LP_SIGNOFF)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# The register and SRAM clock gates are marked over the units
+LP_LAYOUT_PNG = $(LP_DIR)/reports/layout_gates.png
+
+.PHONY: low-power-layout-picture
+
+low-power-layout-picture: low-power-gds
+	$(MAKE) --no-print-directory $(LP_LAYOUT_PNG)
+
+$(LP_LAYOUT_PNG): $(LP_FINAL_DEF) flow/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/layout_picture.py -rd def=$(LP_FINAL_DEF) -rd png=$@ -rd gates=1
+
+# ----------------------------------------------------------------------------
+# Power estimate of a stage
+# ----------------------------------------------------------------------------
+
+# The workload on a stage's netlist (STAGE=2_place, 3_cts or final), with
+# the level's bench and limits
+.PHONY: low-power-power-estimate
+
+low-power-power-estimate: $(LP_STAMP)
+	$(MAKE) --no-print-directory power-estimate FLOW_DIR=$(LP_DIR) STAGE=$(STAGE) \
+	    POWER_BENCH=$(LP_SRC)/tb/bench.f POWER_LIMITS=$(LP_LIMITS)
