@@ -22,7 +22,7 @@ gds   = "build/compact_eco/final/enfield_dls.gds"
 # Committed hand-off views of release 1.4
 # ----------------------------------------------------------------------------
 
-# make compact-views-commit copies them from the build into views_1.4/
+# make compact-eco-views-commit copies them from the build into views_1.4/
 [[rebuilt]]
 committed = "views_1.4/*.lef"
 built     = "build/compact_eco/views/*.lef"
