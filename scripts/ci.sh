@@ -123,6 +123,19 @@ step compact-eco-sources make compact-eco-sources
 step compact-eco-function signoff run signoff/enfield_dls_compact_eco.toml --only lock,design,bench \
     --out build/signoff-ci-compact-eco
 
+# Release 1.5, the low-power macro: its patched copy, lock, design and
+# bench of its configuration, its flow through global placement with the
+# placed-design, floorplan and spare-cell checks, --early on its placed DEF
+# (beside the steps below) and the placed netlist against the level's RTL
+step low-power-sources make low-power-sources
+step low-power-function signoff run signoff/enfield_dls_low_power.toml --only lock,design,bench \
+    --out build/signoff-ci-low-power
+step low-power-place make low-power-place THREADS="$threads"
+step_bg low-power-early make low-power-early THREADS="$threads"
+step low-power-placed make low-power-check-placed THREADS="$threads"
+step low-power-floorplan make low-power-check-floorplan THREADS="$threads"
+step low-power-equivalence make low-power-equivalence THREADS="$threads"
+
 # Equivalence, scan shift and four-state reset
 step equivalence make equivalence THREADS="$threads"
 step scan make scan-check THREADS="$threads"
