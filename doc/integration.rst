@@ -338,6 +338,31 @@ are its own. Its views carry no arc on either pin.
      - 952.0 ps
      - 100 ns
 
+Release 1.5 bounds the resets the same way on its own layout. Its views
+carry no arc on either pin.
+
+.. list-table:: Asynchronous reset pins of release 1.5
+   :header-rows: 1
+
+   * - Pin
+     - Arcs in the views
+     - Budget at SS
+     - Budget at TT
+     - Budget at FF
+     - Shortest pulse
+   * - ``core_rst_n``
+     - none
+     - 874.1 ps
+     - 920.8 ps
+     - 948.2 ps
+     - 100 ns
+   * - ``ring_rst_n``
+     - none
+     - 950.3 ps
+     - 972.1 ps
+     - 984.6 ps
+     - 100 ns
+
 5 Register ring
 ===============
 
