@@ -176,3 +176,27 @@ $(LP_LAYOUT_PNG): $(LP_FINAL_DEF) flow/layout_picture.py
 low-power-power-estimate: $(LP_STAMP)
 	$(MAKE) --no-print-directory power-estimate FLOW_DIR=$(LP_DIR) STAGE=$(STAGE) \
 	    POWER_BENCH=$(LP_SRC)/tb/bench.f POWER_LIMITS=$(LP_LIMITS)
+
+# ----------------------------------------------------------------------------
+# Clock gates and power split of the sign-off run
+# ----------------------------------------------------------------------------
+
+# Each clock gate with its sinks and enable slack at SS, and its enable
+# duty on the workload; the power of the last sign-off run by part and
+# unit, with each SRAM's clock rate beside its chip-enable duty
+LP_SIGNOFF_RUN = build/signoff/enfield_dls_low_power
+
+.PHONY: low-power-gates low-power-power-split
+
+low-power-gates: low-power-gds
+	$(call PNR_RUN_AT,$(LP_DIR)) scripts/clock_gates.tcl > $(LP_DIR)/logs/11_clock_gates.log 2>&1 \
+	    || { tail -5 $(LP_DIR)/logs/11_clock_gates.log; exit 1; }
+	python3 scripts/clock_gate_table.py --gates $(LP_DIR)/reports/clock_gates.tsv \
+	    --activity $(LP_SIGNOFF_RUN)/activity/activity.tcl --reference $(CE_FINAL_DEF) > $(LP_DIR)/reports/clock_gates.rpt \
+	    || { cat $(LP_DIR)/reports/clock_gates.rpt; exit 1; }
+	cat $(LP_DIR)/reports/clock_gates.rpt
+
+low-power-power-split:
+	python3 scripts/power_split.py --run $(LP_SIGNOFF_RUN) --limits $(LP_LIMITS) --def $(LP_FINAL_DEF) \
+	    > $(LP_DIR)/reports/power_split.rpt || { cat $(LP_DIR)/reports/power_split.rpt; exit 1; }
+	cat $(LP_DIR)/reports/power_split.rpt
