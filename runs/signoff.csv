@@ -69,3 +69,17 @@ enfield_dls_fast,setup_slack_ns,0.043595
 enfield_dls_fast,synth_cells,40198
 enfield_dls_fast,timed_endpoints,42288
 enfield_dls_fast,wire_length_um,262459
+enfield_dls_low_power,bench_decision_cycles,2294
+enfield_dls_low_power,cell_area_um2,7333.03
+enfield_dls_low_power,core_area_um2,17147.8
+enfield_dls_low_power,die_area_um2,17496
+enfield_dls_low_power,excepted_endpoints,3920
+enfield_dls_low_power,exceptions,10
+enfield_dls_low_power,hold_slack_ns,0.012817
+enfield_dls_low_power,max_delays_ns,11.0173
+enfield_dls_low_power,period_ns,1.01725
+enfield_dls_low_power,power_mw,16.0831
+enfield_dls_low_power,setup_slack_ns,0.071379
+enfield_dls_low_power,synth_cells,38920
+enfield_dls_low_power,timed_endpoints,42224
+enfield_dls_low_power,wire_length_um,263217
