@@ -337,3 +337,23 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,384
      - r20_release
+   * - R21, release 1.5, first whole run
+     - working tree at 84624a8, layout of e2bfd11
+     - sign-off, whole (record failed)
+     - +71.4
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 7,333
+     - r21_low_power
+   * - R21, release 1.5
+     - acd450c, the same layout
+     - sign-off, whole, SIGNOFF PASS
+     - +71.4
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 7,333
+     - r21_low_power
