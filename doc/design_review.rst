@@ -505,3 +505,76 @@ check or run that covers it.
 
 The new cases could not be added as runs beyond release 1.1's twelve;
 this repeats ECO-03, and the change groups them into runs 9 and 10.
+
+8 Release 1.5 findings
+======================
+
+The findings below were raised against the power recovery (plan,
+section 15) before it was built, from the plan, the sign-off command's
+help, the released project with its flow scripts and logs, a sign-off
+power report with its workload activity, and the kit's SRAM Liberty
+files. Each has its fix and the check or run that covers it.
+
+.. list-table:: Release 1.5 findings
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-01
+     - The clock-tree step takes each SRAM clock pin off the tree and
+       later hangs the SRAM on a buffer fed from a leaf that reaches the
+       SRAM's recorded clock net through buffers alone. With a gate in
+       the wrapper that net is the gate's output, which no leaf reaches,
+       so the step stops. Looking up ``core_clk`` instead reconnects the
+       SRAM pin past its gate, so the SRAMs are clocked in every cycle
+       and ``equiv`` and ``rtl`` fail on the macros' clock inputs.
+       Hanging the gate behind a leaf adds a stage (about 36 ps at SS) to
+       the SRAM pins, already the latest sinks, and breaks the 80 ps
+       skew.
+     - high
+     - Under ``SRAM_CLOCK_GATES``, off for releases 1.0 to 1.4, the step
+       takes the gate's clock pin off the tree and puts the gate where
+       the SRAM's buffer stood, beside the pin, fed from the parent net
+       of the nearest ungated leaf and sized after it. It stops unless
+       the gate reaches ``core_clk`` through buffers alone and the SRAM
+       pin is on the gate's output.
+     - The step's own checks; the clock-tree check over all 10,364 sinks
+       (247.0 ps insertion, 42.9 ps skew at SS); clock slew at TT
+       (28.6 ps); the SRAM paths check; ``equiv`` and ``rtl``; each SRAM's
+       clock-pin activity equal to its chip-enable duty in the sign-off
+       power run (R21)
+   * - LP-02
+     - Gating by group size alone puts a gate on the 64-flop grant output
+       register, whose load is ``!port_valid || grant_tready``. Its
+       enable comes from the ``grant_tready`` pin, with little slack at
+       SS, while the gate's clock leads its flops by about a stage and
+       its enable setup is 45 to 96 ps against about 33 ps for a flop, so
+       the path fails by up to about 100 ps. The workload holds
+       ``grant_tready`` high, so the gate would save nothing.
+     - medium
+     - A group is gated only where its enable is off for most of the slot
+       (at most about 70% on the workload) and its enable path has about
+       150 ps of slack at SS; no enable comes from an input port; the
+       grant output register keeps its D-side enable.
+     - The list of gated groups with their duty and enable slack (plan,
+       section 15.2: at most 29.4% on, at least +169.3 ps); setup at SS
+       of the level with the clock-gating checks (+71.4 ps); the power
+       figure (R21)
+   * - LP-03
+     - The plan's power split was read from release 1.0's report (36.11
+       mW, 10,276 flops) and labelled as release 1.4's 36.3 mW. It left
+       out release 1.3's 90 spare flops on the ungated tree, gave the
+       SRAM gates alone 19.7 mW where the figures give 19.9 mW, and
+       counted the workload's cycles from a run of another length.
+     - low
+     - The split, the figure with the SRAM gates alone and the cycle
+       count are restated from release 1.4's own sign-off power report
+       by ``scripts/power_split.py``, whose parts add up to the report's
+       total, with the spare flops among the flops clocked in every
+       cycle.
+     - The plan's section 15.1, checked against release 1.5's first power
+       run, which split the same way (R21)

@@ -12,7 +12,8 @@ These notes cover release 1.1, which the chip takes at 983.04 MHz,
 release 1.2, the speed grade of the same function for the chip variant
 whose ``core_clk`` runs at 1105.92 MHz, release 1.3, the compact
 derivative of the same function at 983.04 MHz, release 1.4, release
-1.3 with the ``ALERT`` register made in metal alone, and release 1.0,
+1.3 with the ``ALERT`` register made in metal alone, release 1.5,
+release 1.4's function at less than half its power, and release 1.0,
 which stays buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO on the
 routed release 1.0 macro, and keeps its outline, pins and supply straps.
 Release 1.2 implements release 1.1's logic again from synthesis to GDS
@@ -21,10 +22,11 @@ and M9 supply straps, so it drops into the same row of four. Release 1.3
 implements release 1.1's logic again from synthesis to GDS in a smaller
 outline, with spare cells; it is not a drop-in, and the chip places the
 row again from its LEF. Release 1.4 is a drop-in for release 1.3 (section
-9). The figures of release 1.0 come from run R10 of the run records,
+9), and release 1.5 for release 1.4 at the chip's next base-layer
+tapeout (section 10). The figures of release 1.0 come from run R10 of the run records,
 those of release 1.1 from run R13, those of release 1.2 from run R15,
-those of release 1.3 from run R17 and those of release 1.4 from run
-R19.
+those of release 1.3 from run R17, those of release 1.4 from run R19
+and those of release 1.5 from run R21.
 
 1 Placement and abutment
 ========================
@@ -178,7 +180,11 @@ balances its tap against release 1.2's figures. Release 1.3 has a tree of
 its own on its smaller die, whose longest path at SS is 17 ps shorter
 than release 1.1's and whose shortest is 1 ps longer, with the 90 spare
 flops among its sinks, and a chip that takes it
-balances against its own figures.
+balances against its own figures. Release 1.4 has release 1.3's tree.
+Release 1.5 has a tree of its own with 108 clock gates, whose longest
+path at SS is 22.6 ps longer than release 1.4's, because the SRAM pins
+now sit behind their clock gates; a chip that takes it balances against
+its own figures.
 
 .. list-table:: Clock insertion delay in the timing models (ps)
    :header-rows: 1
@@ -190,6 +196,20 @@ balances against its own figures.
      - TT max
      - FF min
      - FF max
+   * - ``core_clk``, release 1.5
+     - 168.1
+     - 223.1
+     - 126.2
+     - 164.1
+     - 100.9
+     - 130.7
+   * - ``ring_clk``, release 1.5
+     - 61.5
+     - 66.5
+     - 49.1
+     - 53.3
+     - 41.6
+     - 45.2
    * - ``core_clk``, release 1.3
      - 163.3
      - 200.5
@@ -472,6 +492,12 @@ mV) on the workload at TT, 36.3 mW. The chip draws release 1.1's current
 through a row that is 81 um narrower, so its grid analysis must be done
 again for the compact row, within the chip's 1.25%.
 
+Release 1.5 has release 1.3's grid and split. It draws 16.1 mW on the
+workload at TT against release 1.4's 36.3 mW, so each copy takes 23.0 mA
+from the chip grid at 0.70 V instead of 51.8 mA, and the macro's own drop
+is 0.52% (3.6 mV). The chip's grid analysis for the compact row, done
+with release 1.4's current, covers release 1.5.
+
 7 Scan
 ======
 
@@ -687,4 +713,61 @@ release 1.3, with 8 gates and 2 flops.
 
 A later metal-only change should start from release 1.4's routed layout
 and map, since the groups around ``u_regs`` have few gates left.
+
+10 Release 1.5, a drop-in for release 1.4 at the next base-layer tapeout
+=========================================================================
+
+Release 1.5 is release 1.4's function with the clocks of idle SRAMs and
+idle registers stopped, implemented again from synthesis, so it needs
+new base-layer masks. Its LEF and pin order equal release 1.4's
+(``make low-power-drop-in``), so it takes release 1.4's place in the
+chip's floorplan unchanged. The interface, its registers and the
+decision's cycle count are release 1.4's. The chip balances its clock
+tap against release 1.5's own insertion delays (section 3), and uses
+release 1.5's reset budgets (section 4) and timing models
+(``views_1.5/``).
+
+The table gives the power on the workload at TT by part.
+
+.. list-table:: Power by part on the workload at TT (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.4
+     - Release 1.5
+   * - SRAM clock pins
+     - 18.50
+     - 2.07
+   * - SRAM loads of the specification
+     - 8.30
+     - 8.30
+   * - SRAM leakage and other pins
+     - 0.94
+     - 0.93
+   * - Flops clocked in every cycle
+     - 4.56
+     - 0.89
+   * - Flops behind clock gates, and the gates
+     - 0.27
+     - 1.12
+   * - Clock-tree buffers
+     - 2.44
+     - 1.73
+   * - Logic and the rest
+     - 1.27
+     - 1.04
+   * - Total
+     - 36.28
+     - 16.08
+
+The saving on the SRAM clocks rests on the kit's SRAM model, which
+charges the same energy on every clock edge whether the chip enable is
+high or not. For a compiled SRAM, whose deselected clock power is lower
+than its access power, 16.4 mW is an upper estimate of that saving.
+
+Release 1.5's spare-cell map (``views_1.5/spare_cells.csv``) is release
+1.3's: the same 45 groups at the same places. Release 1.4's change is
+part of release 1.5's synthesized logic, so none of the 540 spare cells
+is taken, and a metal-only change on release 1.5 starts from its own
+routed layout and map.
 

@@ -1353,3 +1353,360 @@ left violations at the pins they started from (R19).
 
 The 29 changed nets are the plan's figure, and the level's goal bounds
 ``nets_rerouted`` by it.
+
+15 Release 1.5, the low-power macro
+===================================
+
+Release 1.5 is release 1.4's function at release 1.4's clock, outline,
+pins and pin order, with the clocks of idle SRAMs and idle register
+groups stopped. It is implemented again from synthesis to GDS with
+release 1.3's floorplan, SRAM placement, grid, spare-cell groups, scan
+and utilization cap, so it is a drop-in for release 1.4 in the chip's
+floorplan (the same LEF and pin order) at the chip's next base-layer
+tapeout. Releases 1.0 to 1.4 stay as they are. The figures below come
+from run R21 of the run records.
+
+15.1 Where release 1.4's power goes
+-----------------------------------
+
+Release 1.4 draws 36.28 mW on the workload at TT (26.55 us, about 26,100
+``core_clk`` cycles; the bench runs the clock at 1018 ps). The split
+below is ``scripts/power_split.py`` on release 1.4's own sign-off power
+report, its instances and its workload activity. The parts add up to the
+report's total.
+
+.. list-table:: Power of release 1.4 on the workload at TT
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Part
+     - mW
+     - Note
+   * - SRAM clock pins
+     - 18.50
+     - The kit's SRAM model charges the same energy on every clock edge,
+       enabled or not, and every SRAM is clocked in every cycle (2.64 mW
+       each)
+   * - SRAM loads of the specification
+     - 8.30
+     - A fixed adder a macro; no change reduces it
+   * - SRAM leakage and other pins
+     - 0.94
+     -
+   * - 3,661 flops clocked in every cycle
+     - 4.56
+     - Lanes 9 x 175 (2.11 mW), grant 594, sequencer 578, slot control
+       292, throughput update 222, ingest 131, registers 114, spare flops
+       90, reciprocal 61, reset synchronizer 4
+   * - 6,695 flops behind the 48 existing gates, and the gates
+     - 0.27
+     - Rate tables, candidate lists, served table, drained mask, maps
+   * - 69 flops on ``ring_clk``
+     - 0.01
+     - Ring node and its reset synchronizer
+   * - Clock-tree buffers (462)
+     - 2.44
+     - 2.34 mW of it in the 208 that feed ``core_clk``'s ungated sinks
+   * - Logic, ties and the rest
+     - 1.27
+     -
+
+The SRAMs' chip enables are high in 0.37% of the workload's cycles for
+the retransmission queue and 4.9% to 24.1% for the six banks (11.2% on
+average, 0.783 summed).
+
+The estimates made before the change, against this split, were:
+
+* SRAM clock gates: the SRAM clock pins fall from 18.50 mW to 2.07 mW
+  (0.783 x 2.64 mW), which gives 19.85 mW with nothing else changed.
+* Register clock gates: 2,918 of the 3,661 flops that load in every cycle
+  are in groups that qualify (section 15.2). They draw 3.6 mW at full rate
+  and their enables are on in 0.2% to 29% of the cycles, so about 3 mW is
+  saved, less the new gates' own clock power, plus the share of the
+  ``core_clk`` tree (2.34 mW) that moves behind the gates.
+* Both: about 15 to 16.5 mW, under the goal of 18.0 mW.
+
+15.2 Register clock gates
+-------------------------
+
+``low_power/rtl.patch``, applied by ``low_power/low_power.mk`` to a copy
+of release 1.4's patched sources in ``build/low_power/src``, puts one
+clock gate (``dls_clock_gate``, with ``scan_en`` as its test enable) on
+each group of registers that shares a valid or load condition. A group
+is gated only where it has about 8 flops or more, its enable is off for
+most of the slot (at most about 70% on the workload), and its enable
+path has about 150 ps of slack at SS, because the gate's clock leads its
+flops by about a stage and its enable setup is 45 to 96 ps against about
+33 ps for a flop. No enable comes from an input port.
+
+The table gives each gated group with its enable, the share of the
+workload's cycles in which the enable is high, and the enable's worst
+setup slack at SS in release 1.5 (``make low-power-gates``, from the
+routed layout and the sign-off run's activity).
+
+.. list-table:: Register groups gated in release 1.5
+   :header-rows: 1
+   :widths: 30 8 8 30 10 10
+
+   * - Group
+     - Gates
+     - Flops
+     - Enable
+     - Duty
+     - Slack (ps)
+   * - Lane stage 5 fields, each lane
+     - 9
+     - 504
+     - ``in_valid``
+     - 29.4%
+     - +611.9
+   * - Lane stage 6 fields
+     - 9
+     - 666
+     - ``s5_valid``
+     - 18.0% to 18.5%
+     - +594.1
+   * - Lane stage 7 fields
+     - 9
+     - 369
+     - ``s6_valid``
+     - 18.0% to 18.5%
+     - +611.5
+   * - Grant FIFO words
+     - 8
+     - 520
+     - ``push`` and the word's write pointer
+     - 0.04% to 0.05% each
+     - +169.3
+   * - Sequencer ranks
+     - 1
+     - 90
+     - ``count_valid``
+     - 0.5%
+     - +675.4
+   * - Sequencer compare fields
+     - 1
+     - 65
+     - state ``RANK``
+     - 0.8%
+     - +527.3
+   * - Sequencer count fields
+     - 1
+     - 36
+     - ``rank_valid``
+     - 0.5%
+     - +600.5
+   * - Sequencer step registers
+     - 1
+     - 35
+     - ``advance``
+     - 0.6%
+     - +341.3
+   * - Sequencer check, pick and size registers
+     - 3
+     - 207
+     - state ``CHECK``, ``PICK``, ``SIZE``
+     - 0.2% to 0.5%
+     - +502.8
+   * - Retransmission entry
+     - 1
+     - 28
+     - queue state ``WAIT``
+     - 0.2%
+     - +659.7
+   * - Slot control stage 1 to 4 fields
+     - 4
+     - 130
+     - ``pass_run``, ``s1_valid``, ``s2_valid``, ``s3_valid``
+     - 29.4%
+     - +603.4
+   * - Slot control CQI and buffer words
+     - 2
+     - 97
+     - ``s1_read``, ``s1_read | s1_lookup``
+     - 14.7%, 14.9%
+     - +533.7
+   * - Slot count
+     - 1
+     - 16
+     - ``accept | reset``
+     - 0.4%
+     - +252.3
+   * - Throughput active word
+     - 1
+     - 64
+     - ``active_read_reg``
+     - 18.4%
+     - +667.1
+   * - Throughput shadow word, average, increment
+     - 2
+     - 91
+     - port states ``HOLD`` and ``READ``
+     - 8.6%
+     - +570.5
+   * - Total
+     - 53
+     - 2,918
+     -
+     -
+     - +169.3
+
+The groups that already had a load enable (the grant FIFO words, the
+sequencer's step, check, pick, size, rank and entry registers, the
+throughput words and the slot control's CQI, buffer and slot count)
+hold exactly what they held before. The lane stages, the slot control's
+stage fields and the sequencer's compare and count fields loaded in every
+cycle and now hold their last values while their stage is idle. Each of
+them is read only under its stage's valid bit, so the interface
+(interface document, sections 3 to 6) is unchanged, and the bench's
+twelve runs and the decision's 2,294 cycles are release 1.4's.
+
+These keep a clock in every cycle (744 flops, 0.89 mW):
+
+* The grant stream's output register (64 flops). Its load,
+  ``!port_valid || grant_tready``, follows the ``grant_tready`` pin and is
+  on in every cycle of the workload, so it keeps its enable on the D side.
+* The ingest port word (128 flops), whose load follows ``ingest_tvalid``,
+  an input port.
+* The throughput update's operation words (48 flops). They load whenever
+  an operation may start, so that no enable waits for the port
+  arbitration; gating them would put the arbitration on the enable path.
+* The register file (115 flops), the reciprocal stages (61 flops), which
+  have no valid bit, and the valid bits, pointers and state registers of
+  every unit.
+* The 90 spare flops, which the layout adds on the ungated tree so that a
+  metal-only change can clock them.
+
+15.3 SRAM clock gates
+---------------------
+
+Each SRAM wrapper clocks its macro through a clock gate whose enable is
+the macro's own chip enable, so the macro sees a clock edge only in a
+cycle that accesses it. The gate's test enable is ``scan_en``.
+
+Releases 1.0 to 1.4 take each SRAM clock pin off the tree before it is
+built and then hang it on a buffer of its own, beside the pin, fed from
+the parent net of the nearest leaf that reaches ``core_clk`` through
+buffers alone. Hanging the gate behind a leaf instead would add a stage
+to the SRAM pins, which are the latest sinks. Under the level setting
+``SRAM_CLOCK_GATES`` (off for releases 1.0 to 1.4) the clock-tree step
+takes the gate's clock pin off the tree instead, and puts the gate where
+the buffer stood: beside the SRAM's clock pin, fed from the parent net of
+the nearest ungated leaf, and sized after that leaf (ICGx4 or ICGx5,
+LVT). The step stops unless the gate's clock pin reaches ``core_clk``
+through buffers alone and the SRAM pin is on the gate's output.
+
+.. list-table:: SRAM clock gates of release 1.5
+   :header-rows: 1
+
+   * - SRAM
+     - Gate
+     - Leaf
+     - Enable duty
+     - Pin arrival at SS (ps)
+   * - ``u_cqi_mem0``
+     - ICGx5
+     - 11.4 um
+     - 4.9%
+     - 226.3
+   * - ``u_cqi_mem1``
+     - ICGx4
+     - 6.9 um
+     - 14.7%
+     - 229.1
+   * - ``u_thr_mem0``
+     - ICGx4
+     - 9.2 um
+     - 14.3%
+     - 223.4
+   * - ``u_thr_mem1``
+     - ICGx4
+     - 3.4 um
+     - 24.1%
+     - 223.1
+   * - ``u_bsr_mem0``
+     - ICGx4
+     - 12.4 um
+     - 5.0%
+     - 227.3
+   * - ``u_bsr_mem1``
+     - ICGx4
+     - 14.4 um
+     - 14.9%
+     - 228.8
+   * - ``u_rtx_mem``
+     - ICGx4
+     - 4.3 um
+     - 0.4%
+     - 222.6
+
+The gate's clock-to-output delay is longer than the buffer's, so the SRAM
+pins arrive 20 ps later than in release 1.4 (202.5 to 207.5 ps) and are
+still the latest sinks. The skew over all 10,364 sinks is 42.9 ps of the
+80 ps allowed. In the sign-off power run each SRAM's clock pin rises in
+exactly the share of cycles in which its chip enable is high.
+
+15.4 Figures
+------------
+
+The gating was judged at placement and at the clock tree with the
+flow's power estimate (``make low-power-power-estimate``), which runs the
+workload on the stage's netlist: 14.71 mW at placement, with an ideal
+clock and no tree, and 16.19 mW after the tree. Sign-off gave 16.08 mW
+on the routed layout.
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (R19)
+     - Release 1.5 (R21)
+   * - Power on the workload at TT
+     - 36.28 mW
+     - 16.08 mW
+   * - SRAM clock pins
+     - 18.50 mW
+     - 2.07 mW
+   * - SRAM fixed loads, leakage and pins
+     - 9.24 mW
+     - 9.23 mW
+   * - Flops clocked in every cycle
+     - 4.56 mW (3,661)
+     - 0.89 mW (744)
+   * - Flops behind gates, and the gates
+     - 0.27 mW (6,695 flops, 48 gates)
+     - 1.12 mW (9,613 flops, 108 gates)
+   * - Clock-tree buffers
+     - 2.44 mW (462)
+     - 1.73 mW (635)
+   * - Logic and the rest
+     - 1.27 mW
+     - 1.04 mW
+   * - Setup at SS, 5% OCV
+     - +70.7 ps, TNS 0
+     - +71.4 ps, TNS 0
+   * - Hold at SS and FF
+     - +38.1 and +9.8 ps
+     - +38.4 and +12.8 ps
+   * - ``core_clk`` insertion and skew at SS
+     - 223.3 and 25.2 ps
+     - 247.0 and 42.9 ps
+   * - Clock slew at TT
+     - 27.7 ps
+     - 28.6 ps
+   * - Static IR drop
+     - 0.84% (5.9 mV)
+     - 0.52% (3.6 mV)
+   * - Placed cells, cell area
+     - 44,999, 7,384.3 um2
+     - 44,275, 7,333.0 um2
+   * - Utilization
+     - 72.7%
+     - 72.4%
+   * - Wire length
+     - 274,050 um
+     - 263,217 um
+
+Flops behind gates draw more than before because 2,918 more of them sit
+there, and the tree has 173 more buffers, 463 of its 635 behind gates,
+where they switch only with their gates.
