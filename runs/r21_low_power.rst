@@ -177,7 +177,9 @@ Project checks (``make low-power-checks``) on the level's database:
   because the integration notes had no reset-budget table for release
   1.5; the table was added (commit 49cfe18);
 * the four-copy row, 3 seams clean;
-* drop-in: the LEF (2,055 lines) and pin order equal ``views_1.4/``.
+* drop-in: the LEF (2,055 lines) and pin order equal ``views_1.4/``. The
+  check failed on a copy of the LEF with ``strobe_in`` moved by one track
+  (0.288 um).
 
 The placed netlist is equivalent to the level's RTL (``make
 low-power-equivalence``, 13 s).

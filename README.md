@@ -13,12 +13,16 @@ compact derivative at 983.04 MHz in 79% of the area (44,999 placed cells,
 540 of them spare cells), for a chip floorplan that places a narrower
 row. Release 1.4 is release 1.3 with the `ALERT` register, made on
 release 1.3's routed layout in metal alone on 15 of those spare cells, a
-drop-in for release 1.3.
+drop-in for release 1.3. Release 1.5 is release 1.4's function with the
+clocks of idle SRAMs and idle registers stopped, at 16.1 mW on the
+workload against release 1.4's 36.3 mW, implemented again from synthesis
+(44,275 placed cells), a drop-in for release 1.4 at the chip's next
+base-layer tapeout.
 
-![Routed layout of release 1.4 (R19): SRAMs, cells by unit, spare-cell groups, the spare cells that the change took (red) and the wires of the 29 nets that it changed (black)](runs/r19_layout.png)
+![Routed layout of release 1.5 (R21): SRAMs, cells by unit, spare-cell groups, the register clock gates (magenta) and the SRAM clock gates (red)](runs/r21_layout.png)
 
-Release 1.3's layout is in `runs/r17_layout.png` and release 1.2's in
-`runs/r15_layout.png`.
+Release 1.4's layout is in `runs/r19_layout.png`, release 1.3's in
+`runs/r17_layout.png` and release 1.2's in `runs/r15_layout.png`.
 
 ## Status
 
@@ -29,9 +33,57 @@ Release 1.3's layout is in `runs/r17_layout.png` and release 1.2's in
 | 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18 and R20) |
 | 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20) |
 | 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20) |
+| 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | see below | SIGNOFF PASS (R21) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
+
+### Release 1.5, release 1.4's function at less than half the power
+
+Release 1.5 is release 1.4's function, at release 1.4's clock, outline,
+pins and pin order, with the clocks of idle SRAMs and idle register
+groups stopped. Each SRAM is clocked through a clock gate enabled by its
+own chip enable, and 53 register groups that loaded in every cycle are
+clocked through gates enabled by their pipeline's valid or load
+condition (plan, section 15). It is implemented again from synthesis to
+GDS with release 1.3's floorplan, SRAM placement, grid, spare-cell
+groups, scan and utilization cap, so it needs new base-layer masks; its
+LEF and pin order equal release 1.4's (`views_1.5/`), so it is a drop-in
+for release 1.4 at the chip's next base-layer tapeout (integration
+notes, section 10). The power change is a third RTL patch,
+`low_power/rtl.patch`, applied by `low_power/low_power.mk` to a copy of
+release 1.4's patched sources in `build/low_power/src`; the bench, cases
+and workload are release 1.4's. The clock-tree step puts each SRAM gate
+where the SRAM's own clock buffer stood, under the level setting
+`SRAM_CLOCK_GATES`, which is off for releases 1.0 to 1.4 (finding
+LP-01). The sign-off configuration is `signoff/enfield_dls_low_power.toml`
+(level `enfield_dls_low_power`, with its locked limits), and
+`runs/r21_low_power.rst` has the runs.
+
+The figures below come from R21, on the layout that `make low-power-gds
+low-power-views` builds from commit acd450c.
+
+| Target | Specification | Release 1.5 | Run |
+|---|---|---|---|
+| Power on the workload at TT | at most 18.0 mW | 16.08 mW (release 1.4: 36.28 mW); SRAM clock pins 2.07 mW, flops clocked in every cycle 0.89 mW (744 flops), clock tree 1.73 mW | R21 |
+| SRAM clock activity | each SRAM's clock rate equal to its chip-enable duty | equal for all seven (0.37% to 24.1% of the cycles) | R21 own check |
+| Register clock gates | groups of about 8 flops or more, enables at most about 70% on and about 150 ps of slack at SS, none from an input port | 53 gates over 2,918 flops, enables 0.04% to 29.4% on, enable slack at least +169.3 ps at SS; the grant output register keeps its D-side enable | R21 own check |
+| Die area | at most 17,714.7 um2 | 17,496 um2 (162.00 x 108.00 um, release 1.4's outline) | R21 |
+| Clock | 983.04 MHz (1017.25 ps) | setup slack +71.4 ps at SS with 5% OCV and the clock-gating checks, TNS 0 | R21 |
+| Hold | SS and FF | +38.4 ps at SS, +12.8 ps at FF | R21 |
+| Shift mode | 100 MHz | setup +3.35 ns, hold +38.4 ps at SS | R21 |
+| core_clk insertion and skew at SS | at most 350 and 80 ps, all sinks | 247.0 and 42.9 ps over 10,364 sinks, the SRAM pins at 222.6 to 229.1 ps | R21 own check |
+| Clock slew at TT | at most 60 ps | 28.6 ps | R21 |
+| Static IR drop of the macro | at most 1.25% a rail | 0.52% (3.6 mV) | R21 |
+| Utilization | release 1.3's cap, 74% | 72.4% | R21 own check |
+| Spare cells | release 1.3's groups and rules | release 1.3's 45 groups at the same places, none taken | R21 own check |
+| Scan | every register on a chain, core_clk chains within one flop | 10,421 of 10,421 scan flops; 1,479 and 1,480 | R21 own check |
+| Drop-in | LEF and pin order as release 1.4's | equal (the check failed on a moved pin) | R21 own check |
+| Equivalence | synthesized netlist and the RTL, clock gates as enables | 10,419 registers, 77 outputs and 551 macro inputs proved, both; placed netlist equivalent to the RTL in the project's own job | R21 |
+| Function | release 1.4's twelve runs and cases, decision cycles unchanged | 16 of 16, 2,294 cycles; gate simulation 24 of 24 | R21 |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines, 99.7% branches; 28 of 30, 20 of 20 | R21 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean | R21 |
+| Timing models, four-copy row, reset | within 10 ps; arrayable; 12 four-state runs | 2,808 figures within 10 ps; 3 seams clean; 12 pass | R21 own check |
 
 ### Release 1.4, the metal-only ALERT change on release 1.3
 
@@ -277,6 +329,12 @@ checkout as release 1.1.
   mutants fell in the `ALERT` logic; eight faulty copies of `dls_regs`
   that the bench caught stand in for them. The bench finds the read's
   capture cycle by a timed search, measured at 1017.25 ps alone.
+- Release 1.5: the saving on the SRAM clocks (16.4 mW) rests on the
+  kit's SRAM model, which charges the same clock energy whether the chip
+  enable is high or not; for a compiled SRAM it is an upper estimate. The
+  grant FIFO words' enables have the least slack of the new gates
+  (+169.3 ps at SS). The chip's grid analysis for the compact row, made
+  with release 1.4's current, covers release 1.5's lower current.
 - The DRC deck sampled 50 of the die's 247 windows (38 of 187 on release
   1.3's and 1.4's smaller die); for release 1.4 the runs with seeds 1 to
   3 drew every window that holds a new shape of the change, but not the
@@ -297,13 +355,15 @@ checkout as release 1.1.
 | `fast/` | release 1.2, the speed grade: its make targets, design description and placement trial |
 | `compact/` | release 1.3, the compact derivative: its make targets, outline and SRAM placement |
 | `compact_eco/` | release 1.4, the metal-only change: its patches, design description, patch on release 1.3's netlist and make targets |
+| `low_power/` | release 1.5: its power patch, design description and make targets |
+| `views_1.5/` | committed hand-off views of release 1.5 and its spare-cell map |
 | `views_1.4/` | committed hand-off views of release 1.4 and its spare-cell map with the taken cells |
 | `views_1.3/` | committed hand-off views of release 1.3 and its spare-cell map |
 | `views_1.1/` | committed hand-off views of release 1.1, which the chip takes at 983.04 MHz |
 | `views_1.2/` | committed hand-off views of release 1.2, for the chip at 1105.92 MHz |
 | `views/` | committed hand-off views of release 1.0 |
 | `scripts/` | the project's own checks and the landing script |
-| `signoff/` | sign-off configurations of the five releases, locked limits of the three levels, pending list (empty) |
+| `signoff/` | sign-off configurations of the six releases, locked limits of the four levels, pending list (empty) |
 | `runs/` | table of runs, run records, report excerpts, layout pictures |
 
 ## Building and testing
@@ -322,7 +382,11 @@ lock, design and bench checks of its configuration, its flow through
 placement with the placed-design, floorplan and spare-cell checks,
 `signoff run --early` on its placed design and the equivalence of its
 placed netlist with release 1.1's RTL; and for release 1.4 its patched
-sources and the lock, design and bench checks of its configuration.
+sources and the lock, design and bench checks of its configuration; and
+for release 1.5 its patched sources, the lock, design and bench checks of
+its configuration, its flow through placement with the placed-design,
+floorplan and spare-cell checks, `signoff run --early` on its placed
+design and the equivalence of its placed netlist with its RTL.
 
 `make signoff` rebuilds every stage of release 1.0 from RTL to GDS and the
 hand-off views, runs the project's checks (clock tree, SRAM paths, SLVT
@@ -342,7 +406,10 @@ routed layout in `build/compact_eco` and its views, runs release 1.3's
 checks there (with the taken spare cells, the drop-in against
 `views_1.3/` and the shapes per layer), release 1.4's whole sign-off run
 and the DRC runs with seeds 1 to 3, whose windows must hold every new
-shape. It fails if anything fails. `make eco-views` and `make fast-views` write
+shape. Last it builds release 1.5 in `build/low_power` from synthesis of
+its patched RTL to GDS and views, runs release 1.3's checks there (with
+the drop-in against `views_1.4/`) and release 1.5's whole sign-off run.
+It fails if anything fails. `make eco-views` and `make fast-views` write
 release 1.1's and 1.2's views and their manifests into `build/eco/views/`
 and `build/fast/views/`, and `make eco-views-commit` and `make
 fast-views-commit` copy the text views into `views_1.1/` and `views_1.2/`.
