@@ -1439,10 +1439,14 @@ path has about 150 ps of slack at SS, because the gate's clock leads its
 flops by about a stage and its enable setup is 45 to 96 ps against about
 33 ps for a flop. No enable comes from an input port.
 
-The table gives each gated group with its enable, the share of the
-workload's cycles in which the enable is high, and the enable's worst
-setup slack at SS in release 1.5 (``make low-power-gates``, from the
-routed layout and the sign-off run's activity).
+Every enable is a register's output or a few gates of decode on
+registers, except the grant FIFO's word enables, which take the FIFO's
+write strobe from the sequencer's grant logic. That strobe reached the
+write pointer in release 1.3 with +248.1 ps at SS. The table gives each
+gated group with its enable, the share of the workload's cycles in which
+the enable is high, and the enable's worst setup slack at SS in release
+1.5, where the gates stand (``make low-power-gates``, from the routed
+layout and the sign-off run's activity).
 
 .. list-table:: Register groups gated in release 1.5
    :header-rows: 1
