@@ -338,7 +338,7 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 7,384
      - r20_release
    * - R21, release 1.5, first whole run
-     - working tree at 84624a8, layout of e2bfd11
+     - working tree after e2bfd11
      - sign-off, whole (record failed)
      - +71.4
      - 0
