@@ -357,3 +357,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,333
      - r21_low_power
+   * - R22, release 1.5
+     - 17dbfac
+     - six releases, sign-off, whole; release 1.5, release
+     - +71.4
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 7,333
+     - r22_release

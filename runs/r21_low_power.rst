@@ -168,7 +168,9 @@ Project checks (``make low-power-checks``) on the level's database:
 
 * clock tree: 247.0 ps insertion and 42.9 ps skew at SS over 10,364
   sinks, the SRAM pins at 222.6 to 229.1 ps;
-* SRAM paths, SLVT share (0 cells), utilization 72.4% of the 74% cap,
+* SRAM paths (estimates): setup +181.8 ps, hold +105.8 ps at SS and
+  +17.8 ps at FF;
+* SLVT share (0 cells), utilization 72.4% of the 74% cap,
   pin offsets, spare cells (45 groups, release 1.3's map);
 * scan shift on all eight chains, 10,421 of 10,421 scan flops, the
   ``core_clk`` chains 1,479 and 1,480 flops;

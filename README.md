@@ -28,17 +28,31 @@ Release 1.4's layout is in `runs/r19_layout.png`, release 1.3's in
 
 | Release | Function | core_clk | Commit | Sign-off |
 |---|---|---|---|---|
-| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14, R16, R18 and R20) |
-| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16, R18 and R20) |
-| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18 and R20) |
-| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20) |
-| 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20) |
-| 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | see below | SIGNOFF PASS (R21) |
+| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14, R16, R18, R20 and R22) |
+| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16, R18, R20 and R22) |
+| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18, R20 and R22) |
+| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20 and R22) |
+| 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20, again in R22) |
+| 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | 17dbfac | SIGNOFF PASS (R22) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
 
 ### Release 1.5, release 1.4's function at less than half the power
+
+**Release 1.5 is commit 17dbfac, a drop-in for release 1.4 at the chip's
+next base-layer tapeout.** From a clean checkout of 17dbfac with an empty
+build folder, `make signoff` signed off all six releases in 133 minutes
+(release 1.0 with 30 checks passed, releases 1.1 and 1.2 with 31 each,
+release 1.3 with 30, release 1.4 with 31 and release 1.5 with 30), every
+project check passed on all six databases, and release 1.4's DRC runs
+with seeds 1 to 3 drew every window that holds a new shape; `signoff run
+signoff/enfield_dls_low_power.toml --release` then ended in **SIGNOFF
+PASS** with nothing open (R22, `runs/r22_release.rst`). R22 rebuilt the
+layouts of R12, R13, R15, R17, R19 and R21 file for file, so the figures
+below, from R21, are those of the release. Later commits change only
+records and documents. CI (`.ci/run`, 32 steps) passed on a clean clone
+of acd450c, whose build is 17dbfac's, in 13.6 minutes.
 
 Release 1.5 is release 1.4's function, at release 1.4's clock, outline,
 pins and pin order, with the clocks of idle SRAMs and idle register
@@ -76,6 +90,7 @@ low-power-views` builds from commit acd450c.
 | Clock slew at TT | at most 60 ps | 28.6 ps | R21 |
 | Static IR drop of the macro | at most 1.25% a rail | 0.52% (3.6 mV) | R21 |
 | Utilization | release 1.3's cap, 74% | 72.4% | R21 own check |
+| SRAM paths (estimates) | setup and hold at SS, hold at FF | +181.8, +105.8 and +17.8 ps | R21 own check |
 | Spare cells | release 1.3's groups and rules | release 1.3's 45 groups at the same places, none taken | R21 own check |
 | Scan | every register on a chain, core_clk chains within one flop | 10,421 of 10,421 scan flops; 1,479 and 1,480 | R21 own check |
 | Drop-in | LEF and pin order as release 1.4's | equal (the check failed on a moved pin) | R21 own check |
@@ -97,10 +112,11 @@ holds a new shape; `signoff run signoff/enfield_dls_compact_eco.toml
 --release` then ended in **SIGNOFF PASS** with nothing open (R20,
 `runs/r20_release.rst`). R20 rebuilt the layouts of R12, R13, R15, R17
 and R19 file for file, so the figures below, from R19, are those of the
-release. Later commits change only records and documents. CI
-(`.ci/run`, 25 steps) passed on a clean clone of f1dc2bd in 11.9
-minutes, and again on 3be6fac, the first record after it, in 11.0
-minutes.
+release. Later commits add records and release 1.5, whose flow settings
+are off for release 1.4; release 1.4 then rebuilt with a byte-identical
+routed DEF and netlist (R22). CI (`.ci/run`, 25 steps) passed on a clean
+clone of f1dc2bd in 11.9 minutes, and again on 3be6fac, the first record
+after it, in 11.0 minutes.
 
 Release 1.4 adds one read-only register, `ALERT` at 0x0C (interface,
 sections 5.2 and 6): bit 0 is set by every overrun strobe and every
@@ -156,9 +172,10 @@ signoff` signed off all four releases in 72.9 minutes (release 1.0 with
 signoff/enfield_dls_compact.toml --release` then ended in **SIGNOFF
 PASS** with nothing open (R18, `runs/r18_release.rst`). R18 rebuilt the
 layouts of R12, R13, R15 and R17 file for file, so the figures below,
-from R17, are those of the release. Later commits change only records,
-documents and comments. CI (`.ci/run`, 23 steps) passed on a clean clone
-of 20672d6 in 10.3 minutes.
+from R17, are those of the release. The commits up to release 1.4
+changed only records, documents and comments for release 1.3, and
+release 1.3 rebuilt byte for byte in R20 and R22. CI (`.ci/run`, 23
+steps) passed on a clean clone of 20672d6 in 10.3 minutes.
 
 Release 1.3 implements release 1.1's logic again, from synthesis of its
 patched RTL to GDS, at release 1.1's clock with release 1.0's constraints,
