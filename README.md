@@ -52,7 +52,8 @@ PASS** with nothing open (R22, `runs/r22_release.rst`). R22 rebuilt the
 layouts of R12, R13, R15, R17, R19 and R21 file for file, so the figures
 below, from R21, are those of the release. Later commits change only
 records and documents. CI (`.ci/run`, 32 steps) passed on a clean clone
-of acd450c, whose build is 17dbfac's, in 13.6 minutes.
+of acd450c, whose build is 17dbfac's, in 13.6 minutes, and again on
+944c957, the release record, in 15.7 minutes.
 
 Release 1.5 is release 1.4's function, at release 1.4's clock, outline,
 pins and pin order, with the clocks of idle SRAMs and idle register
