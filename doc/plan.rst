@@ -1644,9 +1644,10 @@ through buffers alone and the SRAM pin is on the gate's output.
      - 0.4%
      - 222.6
 
-The gate's clock-to-output delay is longer than the buffer's, so the SRAM
-pins arrive 20 ps later than in release 1.4 (202.5 to 207.5 ps) and are
-still the latest sinks. The skew over all 10,364 sinks is 42.9 ps of the
+The gate's clock-to-output delay is longer than the buffer's (about 60 ps
+late at SS against 44 ps), and its parent nets arrive up to 10 ps later,
+so the SRAM pins arrive about 20 ps later than in release 1.4 (202.5 to
+207.5 ps) and are still the latest sinks. The skew over all 10,364 sinks is 42.9 ps of the
 80 ps allowed. In the sign-off power run each SRAM's clock pin rises in
 exactly the share of cycles in which its chip enable is high.
 
