@@ -12,6 +12,7 @@ SCAN_DIR        = $(CHECK_DIR)/scan
 RESET_DIR       = $(CHECK_DIR)/reset
 RESET_ORDERS    = together core_first ring_first
 RESET_SEEDS    ?= 1 2 3
+RESET_CORE_PERIOD ?= 1.01725
 CELL_MODEL_DIR  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS     = $(wildcard tb/models/*.sv)
 SIM_LIMIT       = 600
@@ -58,10 +59,12 @@ RESET_RUNS = $(foreach order,$(RESET_ORDERS),$(order):) \
 
 define reset_run
 log=$(RESET_DIR)/$(1)$(if $(2),_seed$(2),_x).log; \
-if timeout $(SIM_LIMIT) $(call RESET_SIM_RUN,$(1),$(2)) > $$log 2>&1 && grep -q "^reset_x_check: PASS" $$log; then \
+if timeout $(SIM_LIMIT) $(call RESET_SIM_RUN,$(1),$(2)) > $$log 2>&1 && grep -q "^reset_x_check: PASS" $$log \
+    && grep -q "^reset_x_check: core_clk period $(RESET_CORE_PERIOD) ns" $$log; then \
     echo "PASS $(1) $(if $(2),from random state $(2),from X)"; \
 else \
     echo "FAIL $(1) $(if $(2),from random state $(2),from X), see $$log"; \
+    grep "^reset_x_check: core_clk period" $$log; \
     grep -E "^reset_x_check: +[0-9]+ x " $$log || tail -5 $$log; \
     failed=$$((failed + 1)); \
 fi;
@@ -73,7 +76,7 @@ reset-check:
 	@failed=0; \
 	$(foreach run,$(RESET_RUNS),$(call reset_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))))) \
 	test $$failed -eq 0 || { echo "reset-check: $$failed of $(words $(RESET_RUNS)) runs failed"; exit 1; }; \
-	echo "reset-check: $(words $(RESET_RUNS)) runs passed"
+	echo "reset-check: $(words $(RESET_RUNS)) runs passed, core_clk at $(RESET_CORE_PERIOD) ns"
 
 # ----------------------------------------------------------------------------
 # Placed design: constraints, macros and supplies

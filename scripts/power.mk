@@ -9,6 +9,7 @@ STAGE           ?= 2_place
 POWER_THREADS   ?= 4
 POWER_BENCH     ?= tb/bench.f
 POWER_LIMITS    ?= signoff/enfield_dls_compact.limits.toml
+POWER_PERIOD    ?=
 POWER_DB         = $(if $(filter final,$(STAGE)),$(FLOW_DIR)/final/enfield_dls.odb,$(FLOW_DIR)/$(STAGE).odb)
 POWER_SPEF       = $(if $(filter final,$(STAGE)),$(FLOW_DIR)/final/enfield_dls.spef)
 POWER_DIR        = build/power_est/$(notdir $(FLOW_DIR))_$(STAGE)

@@ -8,7 +8,6 @@ module reset_x_check;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 1.01725;
   localparam real RING_PERIOD = 20.0;
   localparam real RESET_MIN   = 100.0;
   localparam int  INIT_LIMIT  = 2000;
@@ -51,9 +50,14 @@ module reset_x_check;
   // Clocks and inputs
   // ==========================================================================
 
+  // The level's core_clk period comes in as +core_period_ns
+  real core_period = 1.01725;
+
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    void'($value$plusargs("core_period_ns=%f", core_period));
+    $display("reset_x_check: core_clk period %0.5f ns", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   // The ring clock starts off the core grid
@@ -171,7 +175,7 @@ module reset_x_check;
   // edges at 25% of a ring_clk cycle, never on a clock edge.
   task automatic core_reset();
     @(posedge core_clk);
-    #(0.3 * CORE_PERIOD);
+    #(0.3 * core_period);
     core_rst_n = 1'b0;
     core_hold();
     #(RESET_MIN);
@@ -191,7 +195,7 @@ module reset_x_check;
 
   task automatic both_resets();
     @(posedge core_clk);
-    #(0.3 * CORE_PERIOD);
+    #(0.3 * core_period);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_hold();
