@@ -24,7 +24,7 @@ SCAN_SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS) --seed 1 -f
 # RTL in four states. $(1) is the reset order; $(2) is a seed for a random
 # two-state start of the design, or empty for a start from X.
 RESET_SIM_RUN = $(SIM_TOOL) sim -f $(RTL_LIST) -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
-                $(SRAM_MODELS) scripts/reset_x_check.sv --top reset_x_check --seed 1 +order=$(1) \
+                $(SRAM_MODELS) scripts/reset_x_check.sv --top reset_x_check --seed 1 +order=$(1) +core_period_ns=$(RESET_CORE_PERIOD) \
                 $(if $(2),--two-state=random:$(2) --two-state-module enfield_dls)
 
 # ----------------------------------------------------------------------------
