@@ -622,7 +622,7 @@ low-power-views`` builds from commit acd450c.
      - R21 own check
    * - Scan
      - every register on a chain, core_clk chains within one flop
-     - 10,421 of 10,421 scan flops; 1,479 and 1,480
+     - 10,422 of 10,422 scan flops; 1,479 and 1,480
      - R21 own check
    * - Drop-in
      - LEF and pin order as release 1.4's

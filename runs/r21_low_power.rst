@@ -172,8 +172,13 @@ Project checks (``make low-power-checks``) on the level's database:
   +17.8 ps at FF;
 * SLVT share (0 cells), utilization 72.4% of the 74% cap,
   pin offsets, spare cells (45 groups, release 1.3's map);
-* scan shift on all eight chains, 10,421 of 10,421 scan flops, the
-  ``core_clk`` chains 1,479 and 1,480 flops;
+* scan shift on all eight chains, 10,422 of 10,422 scan flops, five
+  ``core_clk`` chains of 1,479 flops, two of 1,480 and the ``ring_clk``
+  chain of 67. This line gave 10,421 until release 1.6's review read the
+  check's output again. The one register more than in release 1.4 is the
+  ``ALERT`` flag (``u_regs.alert``): release 1.4 made it on the spare flop
+  ``spare_r0c5_flop0``, while release 1.5 synthesizes it as a register of
+  its own and keeps all 90 spare flops free;
 * 12 four-state reset runs;
 * timing models: 2,808 figures within 10 ps. The check failed first,
   because the integration notes had no reset-budget table for release

@@ -61,7 +61,8 @@ The project's checks passed on all six databases; release 1.5's:
    * - Spare cells
      - release 1.3's 45 groups and rules
    * - Scan shift, eight chains, every register, balance within one
-     - 10,421 of 10,421 on the chains
+     - 10,422 of 10,422 on the chains (given as 10,421 until release
+       1.6's review; the ``ALERT`` flag is a register of its own here)
    * - Four-state reset, 12 runs
      - passed
    * - Timing models, 2,808 figures

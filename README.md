@@ -116,7 +116,7 @@ low-power-views` builds from commit acd450c.
 | Utilization | release 1.3's cap, 74% | 72.4% | R21 own check |
 | SRAM paths (estimates) | setup and hold at SS, hold at FF | +181.8, +105.8 and +17.8 ps | R21 own check |
 | Spare cells | release 1.3's groups and rules | release 1.3's 45 groups at the same places, none taken | R21 own check |
-| Scan | every register on a chain, core_clk chains within one flop | 10,421 of 10,421 scan flops; 1,479 and 1,480 | R21 own check |
+| Scan | every register on a chain, core_clk chains within one flop | 10,422 of 10,422 scan flops; 1,479 and 1,480 | R21 own check |
 | Drop-in | LEF and pin order as release 1.4's | equal (the check failed on a moved pin) | R21 own check |
 | Equivalence | synthesized netlist and the RTL, clock gates as enables | 10,419 registers, 77 outputs and 551 macro inputs proved, both; placed netlist equivalent to the RTL in the project's own job | R21 |
 | Function | release 1.4's twelve runs and cases, decision cycles unchanged | 16 of 16, 2,294 cycles; gate simulation 24 of 24 | R21 |
