@@ -383,6 +383,32 @@ carry no arc on either pin.
      - 984.6 ps
      - 100 ns
 
+Release 1.6 bounds the resets to its own ``core_clk`` period of 904.22 ps,
+as release 1.2 does, on its own layout. Its views carry no arc on either
+pin.
+
+.. list-table:: Asynchronous reset pins of release 1.6
+   :header-rows: 1
+
+   * - Pin
+     - Arcs in the views
+     - Budget at SS
+     - Budget at TT
+     - Budget at FF
+     - Shortest pulse
+   * - ``core_rst_n``
+     - none
+     - 837.7 ps
+     - 855.2 ps
+     - 866.9 ps
+     - 100 ns
+   * - ``ring_rst_n``
+     - none
+     - 862.9 ps
+     - 874.0 ps
+     - 880.5 ps
+     - 100 ns
+
 5 Register ring
 ===============
 
@@ -586,6 +612,35 @@ bypassed by ``test_mode``, as in every release.
      - ``scan_in[6]``, ``scan_out[6]``
      - ``core_clk``
      - 1,480
+     - true
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 67
+     - inverted
+
+Release 1.5 is synthesized again from release 1.4's function, so the
+``ALERT`` flag, which release 1.4 made on a spare flop, is a register of
+its own (``u_regs.alert``) and all 90 spare flops are free. Its chains
+hold 10,422 scan flops, one more than release 1.4's 10,421.
+
+.. list-table:: Scan chains of release 1.5
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Polarity
+   * - 0 to 2, 4 and 5
+     - ``scan_in``, ``scan_out`` of the same index
+     - ``core_clk``
+     - 1,479 each
+     - inverted
+   * - 3 and 6
+     - ``scan_in[3]``, ``scan_in[6]`` and their outputs
+     - ``core_clk``
+     - 1,480 each
      - true
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
