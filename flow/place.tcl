@@ -71,6 +71,9 @@ repair_design
 # is long.
 set report_stage place_unrepaired
 source flow/timing.tcl
+if {[info exists ::env(PLACE_SAVE_UNREPAIRED)] && $::env(PLACE_SAVE_UNREPAIRED)} {
+    write_db $flow_dir/2_place_unrepaired.odb
+}
 
 repair_timing -setup -setup_margin 0
 detailed_placement
