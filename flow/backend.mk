@@ -108,6 +108,24 @@ eco: $(FINAL_DEF) flow/eco.tcl
 	grep "^eco:" $(FLOW_DIR)/logs/7_eco.log
 
 # ----------------------------------------------------------------------------
+# Paths by class
+# ----------------------------------------------------------------------------
+
+# The worst setup slack of each path class at SS on the saved stages that
+# CLASS_STAGES names, in $(FLOW_DIR)/reports/*_classes.rpt. Runs on what is
+# there and rebuilds nothing.
+CLASS_STAGES ?= 2_place
+
+.PHONY: classes-run
+
+classes-run:
+	for stage in $(CLASS_STAGES); do \
+	    CLASS_STAGE=$$stage $(PNR_RUN) flow/path_classes.tcl > $(FLOW_DIR)/logs/classes_$$(basename $$stage).log 2>&1 \
+	        || { tail -5 $(FLOW_DIR)/logs/classes_$$(basename $$stage).log; exit 1; }; \
+	    cat $(FLOW_DIR)/reports/$$(basename $$stage)_classes.rpt; \
+	done
+
+# ----------------------------------------------------------------------------
 # Layout checks and sign-off
 # ----------------------------------------------------------------------------
 

@@ -3,6 +3,7 @@
 # Worst setup slack of each class of paths at one stage
 # ----------------------------------------------------------------------------
 # Run from the repository root with FLOW_DIR and CLASS_STAGE (2_place,
+# 2_place_unrepaired,
 # 3_cts, 4_groute or final/enfield_dls). Reads the stage's database, its
 # parasitics (estimated, or extracted for the final one) and the
 # functional constraints, and writes one line for each class to
@@ -10,12 +11,14 @@
 # failing endpoints, and the worst path's ends. The classes are those that
 # the plan names for the speed grade: the lane stages, the candidate-list
 # loop, the sequencer's ranking and rate read, the register read
-# multiplexer, the average adder, grant_tready and the other ports.
+# multiplexer, the average adder, grant_tready, the SRAMs and the other
+# ports, and, with the power patch, the enables of the older clock gates,
+# of the SRAM gates and of the register gates that the patch added.
 
 set start_stage $::env(CLASS_STAGE)
 set corners     slow
 source flow/setup.tcl
-set ::clock_tree_built [expr {$start_stage ne "2_place"}]
+set ::clock_tree_built [expr {![string match 2_place* $start_stage]}]
 source flow/constraints.tcl
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -30,7 +33,33 @@ if {$start_stage eq "final/enfield_dls"} {
 }
 
 # name {-from ... -to ...}; patterns name flat cells, so '*' also spans
-# bus indexes
+# bus indexes. A gate class ends at its gates' enable pins, since the
+# test enable is held in the functional mode.
+set old_gates {*u_list_gate.u_icg *u_table_gate.u_icg u_regs.g_rate*.u_gate.u_icg
+               u_sequencer.u_drained_gate.u_icg u_slot_ctrl.u_active_gate.u_icg
+               u_slot_ctrl.u_shadow_gate.u_icg u_thr_update.u_pending_gate.u_icg}
+set sram_gates {u_*_mem*.u_clock_gate.u_icg}
+# The clock gates that the power patch added on register groups
+proc register_gates {} {
+    set gates {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        set name [get_full_name $cell]
+        set known 0
+        foreach pattern [concat $::old_gates $::sram_gates] {
+            if {[string match $pattern $name]} { set known 1 }
+        }
+        if {!$known} { lappend gates $name }
+    }
+    if {![llength $gates]} { error "path_classes: no register gate of the power patch" }
+    return $gates
+}
+
+proc enable_pins {gates} {
+    set pins {}
+    foreach gate $gates { lappend pins $gate/ENA }
+    return $pins
+}
+
 set classes {
     lane_s5_s6        {-from {u_lane*.s5_*} -to {u_lane*.s6_*}}
     lane_s6_s7        {-from {u_lane*.s6_*} -to {u_lane*.s7_*}}
@@ -43,6 +72,13 @@ set classes {
     average_adder     {-to {u_thr_update.average*}}
     thr_update_other  {-from {u_thr_update.*} -to {u_thr_update.* u_regs.*}}
     grant_tready      {-from {grant_tready}}
+    sram_inputs       {-to {u_*_mem*.g_macro.u_macro}}
+    sram_outputs      {-from {u_*_mem*.g_macro.u_macro}}
+}
+if {[llength [get_cells -quiet $sram_gates]]} {
+    lappend classes old_gate_enables [list -to [enable_pins $old_gates]] \
+        sram_gate_enables [list -to [enable_pins $sram_gates]] \
+        register_gate_enables [list -to [enable_pins [register_gates]]]
 }
 
 proc class_endpoints {words} {
@@ -52,6 +88,8 @@ proc class_endpoints {words} {
         foreach pattern $patterns {
             if {[llength [get_ports -quiet $pattern]]} {
                 lappend objects {*}[get_ports $pattern]
+            } elseif {[string match */* $pattern]} {
+                lappend objects {*}[get_pins -quiet $pattern]
             } else {
                 lappend objects {*}[get_cells -quiet $pattern]
             }
