@@ -12,7 +12,8 @@ hold buffers (hold*), split by what the buffer's chain of buffers ends on
 (the scan input of a flop, or anything else); setup and electrical repair
 (rebuffer*, remap*, load_slew* and the like); port buffers (input*,
 output*, test_mode_port_buffer). Clock-tree buffers are counted apart.
-Exits 1 on a file that can't be read, a DEF without components or nets, or
+Exits 1 on a file that can't be read, a DEF without components or nets or
+with fewer than it declares, or
 a cell name of no known kind that is not a design cell.
 """
 
@@ -36,14 +37,17 @@ def read_def(path):
     nets = {}
     section = None
     taking = False
+    declared = {}
     with open(path) as handle:
         for line in handle:
             text = line.strip()
             if text.startswith("COMPONENTS "):
                 section = "components"
+                declared["components"] = int(text.split()[1])
                 continue
             if text.startswith("NETS "):
                 section = "nets"
+                declared["nets"] = int(text.split()[1])
                 continue
             if text.startswith("END COMPONENTS") or text.startswith("END NETS"):
                 section = None
@@ -62,6 +66,9 @@ def read_def(path):
                         taking = False
     if not components or not nets:
         raise ValueError("%s: no components or no nets" % path)
+    if declared != {"components": len(components), "nets": len(nets)}:
+        raise ValueError("%s: %d components and %d nets read, against %s declared"
+                         % (path, len(components), len(nets), declared))
     return components, nets
 
 
