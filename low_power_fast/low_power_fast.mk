@@ -156,6 +156,9 @@ low-power-fast-power-estimate: $(LP_STAMP)
 	$(MAKE) --no-print-directory power-estimate FLOW_DIR=$(LF_DIR) STAGE=$(STAGE) FUNC_SDC=$(LF_SDC) SLVT_REPAIR=1 \
 	    GRADE_ENV='$(LP_LEVEL_ENV)' POWER_BENCH=$(LP_SRC)/tb/bench.f POWER_LIMITS=$(LF_LIMITS) POWER_PERIOD=$(LF_PERIOD)
 
+# The enables are timed with the level's constraints
+low-power-fast-gates: FUNC_SDC = $(LF_SDC)
+low-power-fast-gates: SLVT_REPAIR = 1
 low-power-fast-gates: low-power-fast-gds
 	$(call PNR_RUN_AT,$(LF_DIR)) scripts/clock_gates.tcl > $(LF_DIR)/logs/11_clock_gates.log 2>&1 \
 	    || { tail -5 $(LF_DIR)/logs/11_clock_gates.log; exit 1; }
