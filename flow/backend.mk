@@ -113,16 +113,19 @@ eco: $(FINAL_DEF) flow/eco.tcl
 
 # The worst setup slack of each path class at SS on the saved stages that
 # CLASS_STAGES names, in $(FLOW_DIR)/reports/*_classes.rpt. Runs on what is
-# there and rebuilds nothing.
+# there and rebuilds nothing. CLASS_SPEF gives the final database other
+# parasitics, such as a sign-off run's slow-corner extraction.
 CLASS_STAGES ?= 2_place
+CLASS_SPEF   ?=
 
 .PHONY: classes-run
 
 classes-run:
 	for stage in $(CLASS_STAGES); do \
-	    CLASS_STAGE=$$stage $(PNR_RUN) flow/path_classes.tcl > $(FLOW_DIR)/logs/classes_$$(basename $$stage).log 2>&1 \
+	    CLASS_STAGE=$$stage CLASS_SPEF=$(CLASS_SPEF) $(PNR_RUN) flow/path_classes.tcl \
+	        > $(FLOW_DIR)/logs/classes_$$(basename $$stage).log 2>&1 \
 	        || { tail -5 $(FLOW_DIR)/logs/classes_$$(basename $$stage).log; exit 1; }; \
-	    cat $(FLOW_DIR)/reports/$$(basename $$stage)_classes.rpt; \
+	    cat $(FLOW_DIR)/reports/$$(basename $$stage)$(if $(CLASS_SPEF),_spef)_classes.rpt; \
 	done
 
 # ----------------------------------------------------------------------------

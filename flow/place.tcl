@@ -55,6 +55,19 @@ set net [[[ord::get_db_block] findBTerm test_mode] getNet]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
     -buffer_name test_mode_port_buffer -net_name test_mode_buffered
 
+# Timing repair removes buffers on constant nets, and at 904.22 ps it took
+# this one, which left 11.2 fF on the pin. KEEP_TEST_MODE_BUFFER=1 (release
+# 1.6) marks it dont_touch; the other releases keep it without.
+if {[info exists ::env(KEEP_TEST_MODE_BUFFER)] && $::env(KEEP_TEST_MODE_BUFFER)} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match test_mode_port_buffer* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            puts "place: [$inst getName] kept through repair"
+        }
+    }
+}
+
 # Timing-driven placement again, now that the chains and port buffers are in.
 # The pins are placed, so PLACE_ROUTABILITY=1 (the compact derivative) drops
 # -skip_io, under which the placer sets timing and congestion aside, and

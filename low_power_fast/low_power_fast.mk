@@ -19,11 +19,14 @@ LF_PERIOD   = 0.90422
 # Flow
 # ----------------------------------------------------------------------------
 
-# Release 1.5's level settings, with release 1.2's period and Vt repair
+# Release 1.5's level settings, with release 1.2's period and Vt repair;
+# the placed database before timing repair is kept for the path classes
+LF_LEVEL_ENV = $(LP_LEVEL_ENV) PLACE_SAVE_UNREPAIRED=1 KEEP_TEST_MODE_BUFFER=1
+
 LF_VARS      = FLOW_DIR=$(LF_DIR) RTL_LIST=$(LP_SRC)/rtl/files.f FUNC_SDC=$(LF_SDC) SLVT_REPAIR=1 \
                OUTLINE_FILE=$(COMPACT_OUTLINE) OUTLINE_ARGS='$(COMPACT_OUTLINE_ARGS)' \
                LEVEL_INPUTS='compact/macros.tcl' UTILIZATION_CAP=$(COMPACT_UTILIZATION_CAP) \
-               GRADE_ENV='$(LP_LEVEL_ENV) PLACE_SAVE_UNREPAIRED=1' RESET_CORE_PERIOD=$(LF_PERIOD)
+               GRADE_ENV='$(LF_LEVEL_ENV)' RESET_CORE_PERIOD=$(LF_PERIOD)
 LF_MAKE      = $(MAKE) --no-print-directory $(LF_VARS)
 LF_STAGES    = synth floorplan place cts groute route final gds eco check-placed
 
@@ -135,14 +138,15 @@ $(LF_LAYOUT_PNG): $(LF_FINAL_DEF) flow/layout_picture.py
 # Paths by class
 # ----------------------------------------------------------------------------
 
-# The worst setup slack of each path class at SS: placement, clock tree,
-# global route and the final database, in $(LF_DIR)/reports/*_classes.rpt
-LF_CLASS_STAGES ?= 2_place 3_cts 4_groute final/enfield_dls
+# The worst setup slack of each path class at SS: placement before and
+# after timing repair, clock tree, global route and the final database,
+# in $(LF_DIR)/reports/*_classes.rpt
+LF_CLASS_STAGES ?= 2_place_unrepaired 2_place 3_cts 4_groute final/enfield_dls
 
 .PHONY: low-power-fast-classes
 
 low-power-fast-classes: $(LP_STAMP)
-	$(LF_MAKE) classes-run CLASS_STAGES='$(LF_CLASS_STAGES)'
+	$(LF_MAKE) classes-run CLASS_STAGES='$(LF_CLASS_STAGES)' CLASS_SPEF='$(CLASS_SPEF)'
 
 # ----------------------------------------------------------------------------
 # Power estimate, clock gates and power split
@@ -154,7 +158,7 @@ LF_SIGNOFF_RUN = build/signoff/enfield_dls_low_power_fast
 
 low-power-fast-power-estimate: $(LP_STAMP)
 	$(MAKE) --no-print-directory power-estimate FLOW_DIR=$(LF_DIR) STAGE=$(STAGE) FUNC_SDC=$(LF_SDC) SLVT_REPAIR=1 \
-	    GRADE_ENV='$(LP_LEVEL_ENV)' POWER_BENCH=$(LP_SRC)/tb/bench.f POWER_LIMITS=$(LF_LIMITS) POWER_PERIOD=$(LF_PERIOD)
+	    GRADE_ENV='$(LF_LEVEL_ENV)' POWER_BENCH=$(LP_SRC)/tb/bench.f POWER_LIMITS=$(LF_LIMITS) POWER_PERIOD=$(LF_PERIOD)
 
 # The enables are timed with the level's constraints
 low-power-fast-gates: FUNC_SDC = $(LF_SDC)
