@@ -83,3 +83,17 @@ enfield_dls_low_power,setup_slack_ns,0.071379
 enfield_dls_low_power,synth_cells,38920
 enfield_dls_low_power,timed_endpoints,42224
 enfield_dls_low_power,wire_length_um,263217
+enfield_dls_low_power_fast,bench_decision_cycles,2294
+enfield_dls_low_power_fast,cell_area_um2,7276.79
+enfield_dls_low_power_fast,core_area_um2,17147.8
+enfield_dls_low_power_fast,die_area_um2,17496
+enfield_dls_low_power_fast,excepted_endpoints,3920
+enfield_dls_low_power_fast,exceptions,10
+enfield_dls_low_power_fast,hold_slack_ns,0.008127
+enfield_dls_low_power_fast,max_delays_ns,10.9042
+enfield_dls_low_power_fast,period_ns,0.90422
+enfield_dls_low_power_fast,power_mw,17.7295
+enfield_dls_low_power_fast,setup_slack_ns,0.043576
+enfield_dls_low_power_fast,synth_cells,38336
+enfield_dls_low_power_fast,timed_endpoints,42224
+enfield_dls_low_power_fast,wire_length_um,267389
