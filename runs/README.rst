@@ -367,3 +367,23 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,333
      - r22_release
+   * - R23, release 1.6, first layout
+     - ccd2e60, first layout
+     - sign-off, whole, SIGNOFF FAIL (bench, before the pending rows)
+     - +40.0
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 7,290
+     - r23_low_power_fast
+   * - R23, release 1.6
+     - fd97dc6, second layout
+     - sign-off, whole, SIGNOFF OPEN (bench, gatesim, coverage, mutants)
+     - +43.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,277
+     - r23_low_power_fast
