@@ -578,3 +578,95 @@ files. Each has its fix and the check or run that covers it.
        cycle.
      - The plan's section 15.1, checked against release 1.5's first power
        run, which split the same way (R21)
+
+9 Release 1.6 findings
+======================
+
+The findings below were raised against the 1105.92 MHz grade of the
+low-power macro (plan, section 16) before it was built, from the plan
+with its sections 12, 13 and 15, the level's limits, the sign-off
+command's help, and the released project with its flow scripts and run
+records. Each has its fix and the check or run that covers it.
+
+.. list-table:: Release 1.6 findings
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LF-01
+     - The SRAM gates' enables were to be read at the first placement,
+       with the gate free to move toward its enable's driver. The
+       clock-tree step later moves each SRAM gate beside its SRAM's
+       clock pin, resizes it and feeds it from a leaf's parent net, a
+       stage ahead of the flops that launch the chip enable, so the
+       placement figure is optimistic by about 36 ps and the gate can't
+       move.
+     - medium
+     - The SRAM gates' enables are a path class of their own
+       (``flow/path_classes.tcl``), read after the clock tree with
+       propagated clocks and mended in the chip-enable cone alone.
+     - The class at placement (+168.3 ps, ideal clocks), at the clock
+       tree (+94.6 ps, its least at any stage), at global route
+       (+123.0 ps) and with sign-off's extraction (+160.6 ps); setup at
+       SS with the clock-gating checks in sign-off (+43.6 ps) (R23)
+   * - LF-02
+     - Release 1.3's class figures less the 113.03 ps cut in period give
+       six failing classes, not only the lane stages: lane stage 5 to 6
+       -53.9 ps, 6 to 7 -43.4, candidate-list loop -21.1, ranking -12.8,
+       average adder -11.6, register read -0.3 ps. All repair must fit in
+       about 274 um2 under the 74% cap.
+     - medium
+     - The class table is read on release 1.5's netlist at the first
+       placement at 904.22 ps and at every later stage, each class with
+       its lever, and the SLVT share and the area are checked against
+       all classes together.
+     - The class table in the run record: only lane stage 5 to 6 fails
+       before the placement's timing repair (-32.7 ps, 9 endpoints), and
+       no class after it; SLVT 3.5% of the 28% cap (5.0% at placement);
+       utilization 72.1% of the 74% cap (R23)
+   * - LF-03
+     - Useful skew on a port register can leave the window of 5% of the
+       period (45.2 ps) around the mean arrival, since the skew over all
+       sinks is already 42.9 ps in release 1.5.
+     - low
+     - Skew only per failing endpoint, with the mean and the port
+       registers' window read again after each change. No skew was
+       needed.
+     - Sign-off's clocks check, port registers within 11.4 ps of their
+       mean arrival at SS and 11.5 ps at FF; port budgets at SS (R23)
+   * - LF-04
+     - The level's die-area goal had only a maximum, so a larger or
+       smaller outline would pass, though the drop-in depends on release
+       1.5's outline.
+     - low
+     - The goal is pinned to 17,495.9 to 17,496.1 um2 in the locked
+       limits.
+     - The goal in sign-off (17,496 um2); the drop-in check of outline,
+       pins and pin order against ``views_1.5/``, seen to fail on a pin
+       moved by one track (R23)
+   * - LF-05
+     - The four-state reset simulation ran ``core_clk`` at a fixed
+       1017.25 ps, and the timing-model check needs a reset-budget table
+       for the level.
+     - low
+     - The reset simulation takes the level's period (``+core_period_ns``)
+       and fails unless it prints that period; the integration notes
+       have release 1.6's reset budgets.
+     - The 12 reset runs at 904.22 ps, whose check failed on a period
+       that it did not print; the timing-model check, which failed first
+       for want of the table (R23)
+
+One more finding came from the level's first sign-off run, not from the
+review. The locked bench's ``ALERT`` capture-cycle case (``meet``) times
+each read from a ring header chosen by a phase window that was set at
+1017.25 ps. At 904.22 ps the chosen headers fall on both sides of a
+``core_clk`` edge, so the capture cycle lies 81 or 82 core edges after
+the header, and the bench's search misses it by one edge. The case fails
+on the RTL and both netlists at this period, passes at 1017.25 ps on the
+same RTL, and passes at 900 and 910 ps. The bench is locked, so the run
+stays failing and open in the pending list (plan, section 16.5; run
+R23).

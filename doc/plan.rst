@@ -815,7 +815,7 @@ figures.
      - at most 2,000
 
 12 Release 1.2, the speed grade at 1105.92 MHz
-=============================================
+==============================================
 
 Release 1.2 is a second speed grade of release 1.1's function, for the
 chip variant whose ``core_clk`` runs at 1105.92 MHz (9 x 122.88 MHz, a
@@ -1715,3 +1715,320 @@ on the routed layout.
 Flops behind gates draw more than before because 2,918 more of them sit
 there, and the tree has 173 more buffers, 463 of its 635 behind gates,
 where they switch only with their gates.
+
+16 Release 1.6, the 1105.92 MHz grade of the low-power macro
+============================================================
+
+Release 1.6 is release 1.5's function and clock gating at a ``core_clk``
+period of 904.22 ps, for the compact row of the chip variant whose core
+clock runs at 1105.92 MHz. It is implemented again from synthesis to GDS
+in release 1.5's outline, with release 1.5's pins, pin order, floorplan,
+grid, spare-cell groups and SRAM clock gates, so its LEF differs from
+release 1.5's only in its obstructions, and the compact row of either
+chip variant takes either grade. The RTL is release 1.5's, with no grade
+patch. The level is ``enfield_dls_low_power_fast`` (build folder
+``build/low_power_fast``). Its settings are release 1.5's with release
+1.2's period, functional constraints and SLVT repair; each is off for the
+other levels. The figures below come from run R23 of the run records, on
+the second of its two layouts.
+
+16.1 Where the time came from
+-----------------------------
+
+The period is 113.03 ps shorter than release 1.5's. Release 1.3's path
+classes less that put six classes between -54 and 0 ps. The table gives
+each class's worst setup slack at SS on release 1.5's netlist, synthesized
+again at the new period, through the stages of the flow
+(``make low-power-fast-classes``). The placement figures are taken with
+ideal clocks, before and after the placement step's timing repair. The
+last column reads the final database with sign-off's own extraction.
+
+.. list-table:: Worst setup slack by class at SS (ps)
+   :header-rows: 1
+   :widths: 24 11 11 10 10 10 10 14
+
+   * - Class
+     - Release 1.3 less 113 ps
+     - Placement, before repair
+     - Placement
+     - Clock tree
+     - Global route
+     - Final
+     - Sign-off extraction
+   * - Lane stage 5 to 6
+     - -53.9
+     - -32.7
+     - +24.4
+     - +27.2
+     - +28.2
+     - +37.1
+     - +43.5
+   * - Lane stage 6 to 7
+     - -43.4
+     - +78.9
+     - +76.2
+     - +34.6
+     - +39.6
+     - +48.2
+     - +55.8
+   * - Candidate-list loop
+     - -21.1
+     - +73.1
+     - +69.1
+     - +49.4
+     - +43.3
+     - +51.3
+     - +60.1
+   * - Sequencer ranking
+     - -12.8
+     - +46.9
+     - +72.2
+     - +49.3
+     - +40.5
+     - +50.8
+     - +55.3
+   * - Average adder
+     - -11.6
+     - +84.2
+     - +102.5
+     - +51.8
+     - +55.8
+     - +54.1
+     - +59.8
+   * - Register read multiplexer
+     - -0.3
+     - +81.5
+     - +105.0
+     - +49.6
+     - +32.9
+     - +47.9
+     - +58.9
+   * - ``grant_tready``
+     - +23.7
+     - +58.3
+     - +87.0
+     - +47.1
+     - +53.2
+     - +54.6
+     - +54.8
+   * - Paths into the SRAMs
+     -
+     - +117.3
+     - +123.1
+     - +16.5
+     - +38.1
+     - +57.6
+     - +72.2
+   * - Paths from the SRAMs
+     -
+     - +290.8
+     - +296.2
+     - +256.6
+     - +254.1
+     - +257.0
+     - +259.6
+   * - Enables of the 48 older gates
+     -
+     - +269.5
+     - +304.2
+     - +199.6
+     - +204.1
+     - +204.5
+     - +221.2
+   * - Enables of the 53 register gates
+     -
+     - +255.9
+     - +278.1
+     - +114.2
+     - +131.3
+     - +143.6
+     - +154.2
+   * - Enables of the 7 SRAM gates
+     -
+     - +132.5
+     - +168.3
+     - +94.6
+     - +123.0
+     - +156.8
+     - +160.6
+   * - Other inputs, outputs
+     -
+     - +58.3, +91.6
+     - +87.0, +88.8
+     - +45.5, +114.1
+     - +53.2, +124.2
+     - +54.6, +123.8
+     - +54.8, +131.3
+
+Synthesis at the new period gave the time. With the period in the
+synthesis constraints and timing-driven placement, every class but lane
+stage 5 to 6 had met before the placement's timing repair. That class
+missed by 32.7 ps on 9 endpoints, and repair closed it by Vt swaps and
+sizing (8,093 cells resized, 193 buffers in, 113 out). The placement then
+had 1,982 SLVT cells, 5.0% of its logic cells; the final layout has 1,527
+(3.5%), since repair at the later stages gives back time that is not
+needed. Utilization is 72.1% against the cap of 74%, below release 1.5's
+72.4%, so the area room of about 274 um2 was not used.
+
+No placement group and no useful skew was needed, so the tree and the
+port budgets' mean arrival are the tree builder's own. Sign-off holds the
+port registers within 11.4 ps of their mean arrival at SS, against 45.2
+ps (5% of the period). No clock gate was moved, bypassed or removed, and
+no enable was moved to the D side.
+
+16.2 Clock-gate enables
+-----------------------
+
+The SRAM gates' enables are read after the clock tree, where each SRAM
+gate stands beside its SRAM's clock pin a stage ahead of the flops that
+launch its chip enable (finding LF-01). Their worst slack falls from
++168.3 ps at placement, with ideal clocks, to +94.6 ps at the clock tree,
+and is +160.6 ps with sign-off's extraction, so the chip-enable cones
+needed no repair of their own. The register gates' enables have at least
++114.2 ps at the clock tree and +154.2 ps at sign-off's extraction, the
+grant FIFO words' write strobes again the tightest. The paths into the
+SRAMs are the tightest class at the clock tree (+16.5 ps, the slot
+control's bank select into a throughput SRAM's address) and +72.2 ps at
+sign-off.
+
+16.3 Hold and repair buffers
+----------------------------
+
+Hold is repaired at SS and FF after setup repair. The table counts the
+cells that repair added to each routed layout (``scripts/repair_buffers.py``).
+A hold buffer counts as on a scan path when every path through its chain
+of buffers ends on a scan input.
+
+.. list-table:: Repair and hold buffers by kind
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.2
+     - Release 1.5
+     - Release 1.6
+   * - Hold buffers on functional paths
+     - 919
+     - 790
+     - 888
+   * - Hold buffers on scan paths
+     - 2,160
+     - 2,827
+     - 2,981
+   * - Setup and electrical repair
+     - 1,803
+     - 2,724
+     - 2,618
+   * - Port buffers
+     - 237
+     - 238
+     - 237
+   * - In all
+     - 5,119
+     - 6,579
+     - 6,724
+
+Hold at FF is +8.1 ps at sign-off, against +12.8 ps in release 1.5, on a
+path from the ingest register into a BSR SRAM's write data, which rests
+on the SRAM's typical view. Timing repair at 904.22 ps removed the
+``test_mode`` port buffer of the first layout as a buffer on a constant
+net, which left 11.2 fF on the pin. The level marks that buffer
+``dont_touch`` (``KEEP_TEST_MODE_BUFFER``), and the pin is one buffer's
+input again. Two ingest data inputs and ``scan_in[0]`` have a hold
+buffer beside the pin in place of the port buffer, and ``ring_rst_n`` a
+slew buffer.
+
+16.4 Figures
+------------
+
+The power rises with the clock from release 1.5's 16.08 mW to 17.73 mW,
+under the goal of 20.0 mW. The flow's estimate (``make
+low-power-fast-power-estimate``) gave 16.28 mW at placement, with an ideal
+clock, and 17.84 mW after the tree.
+
+.. list-table:: Release 1.6 against releases 1.2 and 1.5
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R15)
+     - Release 1.5 (R21)
+     - Release 1.6 (R23)
+   * - ``core_clk``
+     - 904.22 ps
+     - 1017.25 ps
+     - 904.22 ps
+   * - Setup at SS, 5% OCV
+     - +43.6 ps, TNS 0
+     - +71.4 ps, TNS 0
+     - +43.6 ps, TNS 0
+   * - Hold at SS and FF
+     - +37.8 and +12.3 ps
+     - +38.4 and +12.8 ps
+     - +36.1 and +8.1 ps
+   * - Shift mode, setup and hold at SS
+     - +3.51 ns and +37.8 ps
+     - +3.35 ns and +38.4 ps
+     - +3.52 ns and +36.1 ps
+   * - SLVT share
+     - 4.7% (2,063)
+     - 0
+     - 3.5% (1,527)
+   * - ``core_clk`` insertion and skew at SS, all sinks
+     - 234.2 and 40.5 ps
+     - 247.0 and 42.9 ps
+     - 234.9 and 48.6 ps
+   * - Clock slew at TT
+     - 26.1 ps
+     - 28.6 ps
+     - 27.2 ps
+   * - Power on the workload at TT
+     - 40.71 mW
+     - 16.08 mW
+     - 17.73 mW
+   * - Leakage
+     - 0.94 mW
+     - 0.92 mW
+     - 0.94 mW
+   * - Static IR drop
+     - 0.91% (6.4 mV)
+     - 0.52% (3.6 mV)
+     - 0.45% (3.2 mV)
+   * - Placed cells, cell area
+     - 43,459, 7,246.3 um2
+     - 44,275, 7,333.0 um2
+     - 43,963, 7,276.8 um2
+   * - Utilization
+     - 56.7%
+     - 72.4%
+     - 72.1%
+   * - Wire length
+     - 262,459 um
+     - 263,217 um
+     - 267,389 um
+
+The power by part is in the integration notes, section 11.
+
+16.5 The bench at 904.22 ps
+---------------------------
+
+The locked bench runs at the level's period, and 15 of its 16 runs pass
+on the RTL and on both netlists. The run with release 1.4's ``meet`` case
+fails. The case reads ``ALERT`` with an event placed in the read's
+capture cycle, which the bench first finds by a binary search on the
+event counters, counting core edges from the read's ring header. The
+bench picks the header so that the request edge, 3.5 ring cycles later,
+falls 0.2 to 0.65 into a ``core_clk`` cycle. At 1017.25 ps that puts every
+header 0.45 to 0.84 into a cycle, and the capture cycle is always 73
+core edges after it. At 904.22 ps, 70 ns is 77.4 core cycles, so the
+chosen headers fall 0.14 to 0.23 or 0.79 to 0.93 into a cycle, on both
+sides of an edge. The capture cycle is then 81 or 82 core edges after the
+header, and the offset that the search returns misses it by one edge in
+some reads (a probe of the bench printed the header's phase and the
+capture edge for each of 20 reads). The case passes on the same RTL at
+1017.25 ps, and at 900 and 910 ps, and fails at 904, 904.22 and 905 ps.
+
+The bench is locked, so the run stays in and fails, and it is open in
+the pending list with coverage and mutants, which need every run to
+pass. A probe configuration without the ``meet`` case, at 904.22 ps,
+reached 100% of lines, 99.7% of branches and 28 of 30 and 20 of 20
+mutants. The mending is a bench change: a phase window that is derived
+from the period, or a count from the request edge.
