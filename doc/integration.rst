@@ -13,8 +13,9 @@ release 1.2, the speed grade of the same function for the chip variant
 whose ``core_clk`` runs at 1105.92 MHz, release 1.3, the compact
 derivative of the same function at 983.04 MHz, release 1.4, release
 1.3 with the ``ALERT`` register made in metal alone, release 1.5,
-release 1.4's function at less than half its power, and release 1.0,
-which stays buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO on the
+release 1.4's function at less than half its power, release 1.6, the
+1105.92 MHz grade of release 1.5, and release 1.0, which stays
+buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO on the
 routed release 1.0 macro, and keeps its outline, pins and supply straps.
 Release 1.2 implements release 1.1's logic again from synthesis to GDS
 at the faster clock, and keeps release 1.1's outline, pins, pin order
@@ -22,11 +23,12 @@ and M9 supply straps, so it drops into the same row of four. Release 1.3
 implements release 1.1's logic again from synthesis to GDS in a smaller
 outline, with spare cells; it is not a drop-in, and the chip places the
 row again from its LEF. Release 1.4 is a drop-in for release 1.3 (section
-9), and release 1.5 for release 1.4 at the chip's next base-layer
-tapeout (section 10). The figures of release 1.0 come from run R10 of the run records,
+9), release 1.5 for release 1.4 at the chip's next base-layer
+tapeout (section 10), and release 1.6 for release 1.5 in the compact row
+of the 1105.92 MHz chip variant (section 11). The figures of release 1.0 come from run R10 of the run records,
 those of release 1.1 from run R13, those of release 1.2 from run R15,
-those of release 1.3 from run R17, those of release 1.4 from run R19
-and those of release 1.5 from run R21.
+those of release 1.3 from run R17, those of release 1.4 from run R19,
+those of release 1.5 from run R21 and those of release 1.6 from run R23.
 
 1 Placement and abutment
 ========================
@@ -184,7 +186,11 @@ balances against its own figures. Release 1.4 has release 1.3's tree.
 Release 1.5 has a tree of its own with 108 clock gates, whose longest
 path at SS is 22.6 ps longer than release 1.4's, because the SRAM pins
 now sit behind their clock gates; a chip that takes it balances against
-its own figures.
+its own figures. Release 1.6 has a tree of its own at 904.22 ps, with
+release 1.5's 108 gates, whose longest path at SS is 13.7 ps shorter
+than release 1.5's and 4.1 ps longer than release 1.2's. The compact row
+of the 1105.92 MHz chip variant is a new row, so its top tree is
+balanced for release 1.6's figures, not release 1.2's.
 
 .. list-table:: Clock insertion delay in the timing models (ps)
    :header-rows: 1
@@ -196,6 +202,20 @@ its own figures.
      - TT max
      - FF min
      - FF max
+   * - ``core_clk``, release 1.6
+     - 147.7
+     - 209.4
+     - 112.3
+     - 154.7
+     - 90.5
+     - 124.0
+   * - ``ring_clk``, release 1.6
+     - 62.7
+     - 69.6
+     - 50.0
+     - 56.1
+     - 42.4
+     - 47.8
    * - ``core_clk``, release 1.5
      - 168.1
      - 223.1
@@ -398,15 +418,15 @@ pin.
      - Shortest pulse
    * - ``core_rst_n``
      - none
-     - 837.7 ps
-     - 855.2 ps
-     - 866.9 ps
+     - 836.3 ps
+     - 854.4 ps
+     - 866.2 ps
      - 100 ns
    * - ``ring_rst_n``
      - none
-     - 862.9 ps
-     - 874.0 ps
-     - 880.5 ps
+     - 866.1 ps
+     - 877.0 ps
+     - 883.4 ps
      - 100 ns
 
 5 Register ring
@@ -523,6 +543,15 @@ workload at TT against release 1.4's 36.3 mW, so each copy takes 23.0 mA
 from the chip grid at 0.70 V instead of 51.8 mA, and the macro's own drop
 is 0.52% (3.6 mV). The chip's grid analysis for the compact row, done
 with release 1.4's current, covers release 1.5.
+
+Release 1.6 has release 1.3's grid and the same split of 1.25% for the
+macro and 1.25% for the chip grid. It draws 17.7 mW on the workload at
+TT at 1105.92 MHz, so each copy takes 25.3 mA from the chip grid at
+0.70 V, and the macro's own drop is 0.45% (3.2 mV) with the SRAM loads
+scaled to 1105.92 MHz. The compact row of the 1105.92 MHz chip variant is
+new, so the chip's grid analysis must be done for it. With 25.3 mA a
+copy, it draws about half the 51.8 mA that the 983.04 MHz chip's
+compact-row analysis used.
 
 7 Scan
 ======
@@ -647,6 +676,9 @@ hold 10,422 scan flops, one more than release 1.4's 10,421.
      - ``ring_clk``
      - 67
      - inverted
+
+Release 1.6 has release 1.5's chain lengths and polarities, 10,422 scan
+flops in all.
 
 8 Spare cells of release 1.3
 ============================
@@ -826,3 +858,69 @@ part of release 1.5's synthesized logic, so none of the 540 spare cells
 is taken, and a metal-only change on release 1.5 starts from its own
 routed layout and map.
 
+11 Release 1.6, the 1105.92 MHz grade of release 1.5
+====================================================
+
+Release 1.6 is release 1.5's function and clock gating, implemented
+again from synthesis to GDS at a ``core_clk`` period of 904.22 ps, for the
+compact row of the chip variant whose ``core_clk`` runs at 1105.92 MHz.
+That variant takes release 1.2 today, in the large outline. Release 1.6
+has release 1.5's outline, signal and supply pins and pin order, and
+its LEF differs from release 1.5's only in its obstructions, which also
+block the SLVT implant (``make low-power-fast-drop-in``). The compact row
+of either chip variant therefore takes either grade. It needs new
+base-layer masks. The interface, its registers and the decision's cycle
+count (2,294 cycles) are release 1.5's. The chip variant balances its top
+tree against release 1.6's insertion delays (section 3), and uses
+release 1.6's reset budgets (section 4), timing models (``views_1.6/``)
+and grid figures (section 6).
+
+The table gives the power on the workload at TT by part, at each
+release's own clock.
+
+.. list-table:: Power by part on the workload at TT (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2, 1105.92 MHz
+     - Release 1.5, 983.04 MHz
+     - Release 1.6, 1105.92 MHz
+   * - SRAM clock pins
+     - 20.83
+     - 2.07
+     - 2.24
+   * - SRAM loads of the specification
+     - 9.34
+     - 8.30
+     - 9.34
+   * - SRAM leakage and other pins
+     - 0.94
+     - 0.93
+     - 0.93
+   * - Flops clocked in every cycle
+     - 4.99
+     - 0.89
+     - 1.00
+   * - Flops behind clock gates, and the gates
+     - 0.33
+     - 1.12
+     - 1.29
+   * - Clock-tree buffers
+     - 2.81
+     - 1.73
+     - 1.81
+   * - Logic and the rest
+     - 1.46
+     - 1.04
+     - 1.13
+   * - Total
+     - 40.71
+     - 16.08
+     - 17.73
+
+The SRAM clock saving rests on the kit's SRAM model, as in release 1.5
+(section 10).
+
+Release 1.6's spare-cell map (``views_1.6/spare_cells.csv``) has release
+1.3's 45 groups at the same places, and none of the 540 spare cells is
+taken.
