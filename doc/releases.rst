@@ -10,17 +10,19 @@ Enfield-DLS releases
 
 Enfield-DLS is the downlink MAC scheduler macro of a small-cell baseband
 chip, hardened in ASAP7 as ``enfield_dls`` with nine metric lanes and
-seven SRAM macros. Six releases implement its function. Release 1.0 is
+seven SRAM macros. Seven releases implement its function. Release 1.0 is
 the released RTL. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO
 on release 1.0's layout, and release 1.2 is the speed grade of release
 1.1 at 1105.92 MHz. Release 1.3 is the compact derivative of release 1.1,
 and release 1.4 adds the ``ALERT`` register to it in metal alone. Release
 1.5 is release 1.4's function with the clocks of idle SRAMs and idle
-registers stopped. This datasheet gives for each release its commit, its
+registers stopped, and release 1.6 is release 1.5 at 1105.92 MHz. This
+datasheet gives for each release its commit, its
 sign-off, how it is built and its targets, each with the figure that a
-run of the run records measured. The layouts of releases 1.2, 1.3, 1.4
-and 1.5 are pictured in ``runs/r15_layout.png``, ``runs/r17_layout.png``,
-``runs/r19_layout.png`` and ``runs/r21_layout.png``.
+run of the run records measured. The layouts of releases 1.2 to 1.6
+are pictured in ``runs/r15_layout.png``, ``runs/r17_layout.png``,
+``runs/r19_layout.png``, ``runs/r21_layout.png`` and
+``runs/r23_layout.png``.
 
 1 Release 1.0
 =============
@@ -648,3 +650,129 @@ low-power-views`` builds from commit acd450c.
      - within 10 ps; arrayable; 12 four-state runs
      - 2,808 figures within 10 ps; 3 seams clean; 12 pass
      - R21 own check
+
+7 Release 1.6, release 1.5 at 1105.92 MHz
+=========================================
+
+Release 1.6 is release 1.5's function and clock gating, implemented
+again from synthesis to GDS at a ``core_clk`` period of 904.22 ps in
+release 1.5's outline, with release 1.5's signal and supply pins and pin
+order, for the compact row of the chip variant whose ``core_clk`` runs at
+1105.92 MHz (plan, section 16). Its LEF differs from release 1.5's only
+in its obstructions, so the compact row of either chip variant takes
+either grade. The RTL is release 1.5's; the level is
+``enfield_dls_low_power_fast`` in ``low_power_fast/``, with release 1.5's
+settings, release 1.2's period, functional constraints and SLVT repair,
+and ``KEEP_TEST_MODE_BUFFER``. Its views are in ``views_1.6/``, and
+``runs/r23_low_power_fast.rst`` has the runs.
+
+Release 1.6 is not signed off. ``signoff run
+signoff/enfield_dls_low_power_fast.toml`` ends in **SIGNOFF OPEN**: one of
+the locked bench's sixteen runs fails at 904.22 ps, because the bench
+chooses the ring header of a timed ``ALERT`` read by a phase window set
+for 1017.25 ps, and coverage and mutants, which need every run to pass,
+are not judged (plan, section 16.5). Every other check passes.
+
+The figures below come from R23, on the second layout, which ``make
+low-power-fast-gds low-power-fast-views`` builds from commit fd97dc6.
+
+.. list-table:: Targets and figures of release 1.6
+   :header-rows: 1
+   :widths: 18 27 40 15
+
+   * - Target
+     - Specification
+     - Release 1.6
+     - Run
+   * - Clock
+     - 1105.92 MHz (904.22 ps)
+     - setup slack +43.6 ps at SS with 5% OCV and the clock-gating checks, TNS 0
+     - R23
+   * - Hold
+     - SS and FF
+     - +36.1 ps at SS, +8.1 ps at FF
+     - R23
+   * - Shift mode
+     - 100 MHz
+     - setup +3.52 ns, hold +36.1 ps at SS
+     - R23
+   * - Power on the workload at TT
+     - at most 20.0 mW
+     - 17.73 mW (release 1.5: 16.08 mW at 983.04 MHz; release 1.2: 40.71 mW)
+     - R23
+   * - Die area
+     - pinned to release 1.5's 17,496 um2
+     - 17,496 um2 (162.00 x 108.00 um)
+     - R23
+   * - Drop-in
+     - outline, signal and supply pins, pin order as release 1.5's
+     - equal (``frozen`` against release 1.5's layout; LEF and pin order against ``views_1.5/``, a check that failed on a moved pin)
+     - R23
+   * - Path classes
+     - every class met
+     - met at every stage after the placement's timing repair; lane stage 5 to 6 the least (+43.5 ps with sign-off's extraction)
+     - R23 own check
+   * - SRAM gates' enables
+     - met after the tree
+     - +94.6 ps after the tree, +160.6 ps with sign-off's extraction
+     - R23 own check
+   * - SLVT share
+     - at most 28%
+     - 3.5% (1,527 of 43,963; 5.0% at placement)
+     - R23 own check
+   * - Port registers
+     - within 5% of the period of their mean arrival (45.2 ps)
+     - within 11.4 ps at SS
+     - R23
+   * - core_clk insertion and skew at SS
+     - at most 350 and 80 ps, all sinks
+     - 234.9 and 48.6 ps over 10,364 sinks
+     - R23 own check
+   * - Clock slew at TT
+     - at most 60 ps
+     - 27.2 ps
+     - R23
+   * - Static IR drop of the macro
+     - at most 1.25% a rail
+     - 0.45% (3.2 mV)
+     - R23
+   * - Utilization
+     - release 1.3's cap, 74%
+     - 72.1%
+     - R23 own check
+   * - SRAM paths (estimates)
+     - setup and hold at SS, hold at FF
+     - +57.6, +93.3 and +7.3 ps
+     - R23 own check
+   * - SRAM clock activity
+     - each SRAM's clock rate equal to its chip-enable duty
+     - equal for all seven (0.35% to 23.2% of the cycles)
+     - R23 own check
+   * - Spare cells
+     - release 1.3's groups and rules
+     - release 1.3's 45 groups at the same places, none taken
+     - R23 own check
+   * - Scan
+     - every register on a chain, core_clk chains within one flop
+     - 10,422 of 10,422 scan flops; 1,479 and 1,480
+     - R23 own check
+   * - Equivalence
+     - synthesized netlist and the RTL, clock gates as enables
+     - 10,422 registers, 77 outputs and 551 macro inputs proved, both
+     - R23
+   * - Function
+     - release 1.4's twelve runs and cases at 904.22 ps, decision at most 4,000 cycles
+     - 15 of 16 items, the ``meet`` run open; 2,294 cycles; gate simulation 22 of 24, the ``meet`` run open on both netlists
+     - R23
+   * - Coverage and mutants
+     - 90%, 26 of 30, 14 of 20
+     - open, not judged with a run failing
+     - R23
+   * - Routing, DRC, LVS
+     - clean
+     - 0 router violations, DRC and LVS clean
+     - R23
+   * - Timing models, four-copy row, reset
+     - within 10 ps; arrayable; 12 four-state runs at 904.22 ps
+     - 2,808 figures within 10 ps; 3 seams clean; 12 pass
+     - R23 own check

@@ -17,9 +17,12 @@ those spare cells, a drop-in for release 1.3. Release 1.5 is release
 1.4's function with the clocks of idle SRAMs and idle registers stopped,
 at 16.1 mW on the workload against release 1.4's 36.3 mW. It is
 implemented again from synthesis (44,275 placed cells) and is a drop-in
-for release 1.4 at the chip's next base-layer tapeout.
+for release 1.4 at the chip's next base-layer tapeout. Release 1.6 is
+release 1.5 at 1105.92 MHz (43,963 placed cells), in release 1.5's
+outline and pins, so that the compact row of either chip variant takes
+either grade.
 
-![Routed layout of release 1.5 (R21): SRAMs, cells by unit, spare-cell groups, the register clock gates (magenta) and the SRAM clock gates (red)](runs/r21_layout.png)
+![Routed layout of release 1.6 (R23): SRAMs, cells by unit, spare-cell groups, the register clock gates (magenta) and the SRAM clock gates (red)](runs/r23_layout.png)
 
 ## Status
 
@@ -34,22 +37,42 @@ the records of its figures and its release.
 | 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20 and R22) | [R17](runs/r17_compact.rst), [R18](runs/r18_release.rst) |
 | 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20, again in R22) | [R19](runs/r19_metal_eco.rst), [R20](runs/r20_release.rst) |
 | 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | 17dbfac | SIGNOFF PASS (R22) | [R21](runs/r21_low_power.rst), [R22](runs/r22_release.rst) |
+| 1.6 | 1.5's, implemented again from synthesis at the faster clock | 1105.92 MHz | layout of fd97dc6 | SIGNOFF OPEN (R23): the locked bench's `meet` run, and coverage and mutants with it | [R23](runs/r23_low_power_fast.rst) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
 
-All six releases are closed. Each release run ended in **SIGNOFF PASS**
-with nothing open, and the sign-off pending list is empty. From a clean
-checkout of 17dbfac with an empty build folder, `make signoff` signed off
-all six releases again in 133 minutes, and every project check passed on
-all six databases (R22). CI (`.ci/run`, 32 steps) passed on 944c957, the
-release record, in 15.7 minutes. The items in the next section stay open.
+Releases 1.0 to 1.5 are closed. Each release run ended in **SIGNOFF
+PASS** with nothing open. From a clean checkout of 17dbfac with an empty
+build folder, `make signoff` signed off all six releases again in 133
+minutes, and every project check passed on all six databases (R22).
+
+Release 1.6 is not signed off. Its layout meets every timing, power,
+area, layout and drop-in target at 904.22 ps, and every project check
+passes on it, but one of the locked bench's sixteen runs fails at that
+period (the `meet` case of `ALERT`, whose capture-cycle search rests on a
+phase window set for 1017.25 ps), so sign-off ends in **SIGNOFF OPEN**
+with bench, gatesim, coverage and mutants under the four rows of the
+pending list (`signoff/pending`). The items in the next section stay
+open.
 
 The description of each release, with its targets, figures and runs, is
 in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
 
 ## What is open
 
+- Release 1.6's bench run `cases=eco/shift,compact_eco/meet` fails at
+  904.22 ps on the RTL and both netlists. The bench chooses the ring
+  header of a timed read by a phase window set for 1017.25 ps, and at
+  904.22 ps the chosen headers lie on both sides of a `core_clk` edge, so
+  the capture cycle falls 81 or 82 core edges after the header and the
+  search misses it by one edge. The case passes on the same RTL at
+  1017.25 ps and at 900 and 910 ps. The bench is locked, so the run stays
+  failing. Coverage and mutants need every run to pass and are not judged
+  on release 1.6; a probe without the case gave 100% of lines, 99.7% of
+  branches, 28 of 30 and 20 of 20 mutants at 904.22 ps (R23).
+- Release 1.6's worst hold at FF (+8.1 ps) is a path into a BSR SRAM's
+  write data, which rests on the SRAM's typical view.
 - The 59 registers that release 1.1's ECO added are on no scan chain.
   Release 1.2 puts every scan flop on a chain, those 59 included.
 - In every release the four flops of the two reset synchronizers that
@@ -91,38 +114,39 @@ in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
   rest of the die. Crossings were not searched in the shift mode. Both
   are the sign-off command's own limits.
 
-## Release 1.5 targets
+## Release 1.6 targets
 
-Release 1.5 is release 1.4's function, at release 1.4's clock, outline,
-pins and pin order, with the clocks of idle SRAMs and idle register
-groups stopped. R22 rebuilt R21's layout file for file, so R21's figures
-are those of the release.
+Release 1.6 is release 1.5's function and clock gating at 904.22 ps, in
+release 1.5's outline, pins and pin order. The figures below come from
+R23, on the second layout, which `make low-power-fast-gds
+low-power-fast-views` builds from commit fd97dc6. Release 1.5's targets
+and those of the older releases are in the release datasheet.
 
-The figures below come from R21, on the layout that `make low-power-gds
-low-power-views` builds from commit acd450c.
-
-| Target | Specification | Release 1.5 | Run |
+| Target | Specification | Release 1.6 | Run |
 |---|---|---|---|
-| Power on the workload at TT | at most 18.0 mW | 16.08 mW (release 1.4: 36.28 mW); SRAM clock pins 2.07 mW, flops clocked in every cycle 0.89 mW (744 flops), clock tree 1.73 mW | R21 |
-| SRAM clock activity | each SRAM's clock rate equal to its chip-enable duty | equal for all seven (0.37% to 24.1% of the cycles) | R21 own check |
-| Register clock gates | groups of about 8 flops or more, enables at most about 70% on and about 150 ps of slack at SS, none from an input port | 53 gates over 2,918 flops, enables 0.04% to 29.4% on, enable slack at least +169.3 ps at SS; the grant output register keeps its D-side enable | R21 own check |
-| Die area | at most 17,714.7 um2 | 17,496 um2 (162.00 x 108.00 um, release 1.4's outline) | R21 |
-| Clock | 983.04 MHz (1017.25 ps) | setup slack +71.4 ps at SS with 5% OCV and the clock-gating checks, TNS 0 | R21 |
-| Hold | SS and FF | +38.4 ps at SS, +12.8 ps at FF | R21 |
-| Shift mode | 100 MHz | setup +3.35 ns, hold +38.4 ps at SS | R21 |
-| core_clk insertion and skew at SS | at most 350 and 80 ps, all sinks | 247.0 and 42.9 ps over 10,364 sinks, the SRAM pins at 222.6 to 229.1 ps | R21 own check |
-| Clock slew at TT | at most 60 ps | 28.6 ps | R21 |
-| Static IR drop of the macro | at most 1.25% a rail | 0.52% (3.6 mV) | R21 |
-| Utilization | release 1.3's cap, 74% | 72.4% | R21 own check |
-| SRAM paths (estimates) | setup and hold at SS, hold at FF | +181.8, +105.8 and +17.8 ps | R21 own check |
-| Spare cells | release 1.3's groups and rules | release 1.3's 45 groups at the same places, none taken | R21 own check |
-| Scan | every register on a chain, core_clk chains within one flop | 10,422 of 10,422 scan flops; 1,479 and 1,480 | R21 own check |
-| Drop-in | LEF and pin order as release 1.4's | equal (the check failed on a moved pin) | R21 own check |
-| Equivalence | synthesized netlist and the RTL, clock gates as enables | 10,419 registers, 77 outputs and 551 macro inputs proved, both; placed netlist equivalent to the RTL in the project's own job | R21 |
-| Function | release 1.4's twelve runs and cases, decision cycles unchanged | 16 of 16, 2,294 cycles; gate simulation 24 of 24 | R21 |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines, 99.7% branches; 28 of 30, 20 of 20 | R21 |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean | R21 |
-| Timing models, four-copy row, reset | within 10 ps; arrayable; 12 four-state runs | 2,808 figures within 10 ps; 3 seams clean; 12 pass | R21 own check |
+| Clock | 1105.92 MHz (904.22 ps) | setup slack +43.6 ps at SS with 5% OCV and the clock-gating checks, TNS 0 | R23 |
+| Hold | SS and FF | +36.1 ps at SS, +8.1 ps at FF | R23 |
+| Shift mode | 100 MHz | setup +3.52 ns, hold +36.1 ps at SS | R23 |
+| Power on the workload at TT | at most 20.0 mW | 17.73 mW (release 1.5: 16.08 mW at 983.04 MHz; release 1.2: 40.71 mW) | R23 |
+| Die area | pinned to release 1.5's 17,496 um2 | 17,496 um2 (162.00 x 108.00 um) | R23 |
+| Drop-in | outline, signal and supply pins, pin order as release 1.5's | equal (`frozen` against release 1.5's layout; LEF and pin order against `views_1.5/`, a check that failed on a moved pin) | R23 |
+| Path classes | every class met | met at every stage after the placement's timing repair; lane stage 5 to 6 the least (+43.5 ps with sign-off's extraction) | R23 own check |
+| SRAM gates' enables | met after the tree | +94.6 ps after the tree, +160.6 ps with sign-off's extraction | R23 own check |
+| SLVT share | at most 28% | 3.5% (1,527 of 43,963; 5.0% at placement) | R23 own check |
+| Port registers | within 5% of the period of their mean arrival (45.2 ps) | within 11.4 ps at SS | R23 |
+| core_clk insertion and skew at SS | at most 350 and 80 ps, all sinks | 234.9 and 48.6 ps over 10,364 sinks | R23 own check |
+| Clock slew at TT | at most 60 ps | 27.2 ps | R23 |
+| Static IR drop of the macro | at most 1.25% a rail | 0.45% (3.2 mV) | R23 |
+| Utilization | release 1.3's cap, 74% | 72.1% | R23 own check |
+| SRAM paths (estimates) | setup and hold at SS, hold at FF | +57.6, +93.3 and +7.3 ps | R23 own check |
+| SRAM clock activity | each SRAM's clock rate equal to its chip-enable duty | equal for all seven (0.35% to 23.2% of the cycles) | R23 own check |
+| Spare cells | release 1.3's groups and rules | release 1.3's 45 groups at the same places, none taken | R23 own check |
+| Scan | every register on a chain, core_clk chains within one flop | 10,422 of 10,422 scan flops; 1,479 and 1,480 | R23 own check |
+| Equivalence | synthesized netlist and the RTL, clock gates as enables | 10,422 registers, 77 outputs and 551 macro inputs proved, both | R23 |
+| Function | release 1.4's twelve runs and cases at 904.22 ps, decision at most 4,000 cycles | 15 of 16 items, the `meet` run open; 2,294 cycles; gate simulation 22 of 24, the `meet` run open on both netlists | R23 |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | open, not judged with a run failing | R23 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean | R23 |
+| Timing models, four-copy row, reset | within 10 ps; arrayable; 12 four-state runs at 904.22 ps | 2,808 figures within 10 ps; 3 seams clean; 12 pass | R23 own check |
 
 ## Layout of the repository
 
@@ -139,6 +163,8 @@ low-power-views` builds from commit acd450c.
 | `compact/` | release 1.3, the compact derivative: its make targets, outline and SRAM placement |
 | `compact_eco/` | release 1.4, the metal-only change: its patches, design description, patch on release 1.3's netlist and make targets |
 | `low_power/` | release 1.5: its power patch, design description and make targets |
+| `low_power_fast/` | release 1.6: its design description and make targets |
+| `views_1.6/` | committed hand-off views of release 1.6 and its spare-cell map |
 | `views_1.5/` | committed hand-off views of release 1.5 and its spare-cell map |
 | `views_1.4/` | committed hand-off views of release 1.4 and its spare-cell map with the taken cells |
 | `views_1.3/` | committed hand-off views of release 1.3 and its spare-cell map |
@@ -146,7 +172,7 @@ low-power-views` builds from commit acd450c.
 | `views_1.2/` | committed hand-off views of release 1.2, for the chip at 1105.92 MHz |
 | `views/` | committed hand-off views of release 1.0 |
 | `scripts/` | the project's own checks and the landing script |
-| `signoff/` | sign-off configurations of the six releases, locked limits of the four levels, pending list (empty) |
+| `signoff/` | sign-off configurations of the seven releases, locked limits of the five levels, pending list (release 1.6's four rows) |
 | `runs/` | table of runs, run records, report excerpts, layout pictures |
 
 ## Building and testing
@@ -169,7 +195,9 @@ sources and the lock, design and bench checks of its configuration; and
 for release 1.5 its patched sources, the lock, design and bench checks of
 its configuration, its flow through placement with the placed-design,
 floorplan and spare-cell checks, `signoff run --early` on its placed
-design and the equivalence of its placed netlist with its RTL.
+design and the equivalence of its placed netlist with its RTL; and for
+release 1.6 the same steps as for release 1.5, on its own level at
+904.22 ps.
 
 `make signoff` rebuilds every stage of release 1.0 from RTL to GDS and the
 hand-off views, runs the project's checks (clock tree, SRAM paths, SLVT
@@ -189,10 +217,14 @@ routed layout in `build/compact_eco` and its views, runs release 1.3's
 checks there (with the taken spare cells, the drop-in against
 `views_1.3/` and the shapes per layer), release 1.4's whole sign-off run
 and the DRC runs with seeds 1 to 3, whose windows must hold every new
-shape. Last it builds release 1.5 in `build/low_power` from synthesis of
+shape. Next it builds release 1.5 in `build/low_power` from synthesis of
 its patched RTL to GDS and views, runs release 1.3's checks there (with
 the drop-in against `views_1.4/`) and release 1.5's whole sign-off run.
-It fails if anything fails. `make eco-views` and `make fast-views` write
+Last it builds release 1.6 in `build/low_power_fast` at 904.22 ps, runs
+the same checks there at that period (with the drop-in against
+`views_1.5/`) and release 1.6's whole sign-off run, which ends in SIGNOFF
+OPEN with the pending rows and does not fail the target. It fails if
+anything fails. `make eco-views` and `make fast-views` write
 release 1.1's and 1.2's views and their manifests into `build/eco/views/`
 and `build/fast/views/`, and `make eco-views-commit` and `make
 fast-views-commit` copy the text views into `views_1.1/` and `views_1.2/`.
