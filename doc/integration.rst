@@ -870,8 +870,11 @@ its LEF differs from release 1.5's only in its obstructions, which also
 block the SLVT implant (``make low-power-fast-drop-in``). The compact row
 of either chip variant therefore takes either grade. It needs new
 base-layer masks. The interface, its registers and the decision's cycle
-count (2,294 cycles) are release 1.5's. The chip variant balances its top
-tree against release 1.6's insertion delays (section 3), and uses
+count (2,294 cycles) are release 1.5's. The chip variant's compact row
+is balanced against release 1.6's insertion delays (section 3), not
+release 1.2's: the models' longest ``core_clk`` path at SS is 209.4 ps in
+release 1.6 and 205.3 ps in release 1.2, and the shortest 147.7 and 151.9
+ps. The chip variant also uses
 release 1.6's reset budgets (section 4), timing models (``views_1.6/``)
 and grid figures (section 6).
 
