@@ -387,3 +387,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,277
      - r23_low_power_fast
+   * - R24, release 1.6
+     - 48356a1
+     - seven releases, sign-off, whole; release 1.6, release (SIGNOFF FAIL on the four open items)
+     - +43.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,277
+     - r24_release
