@@ -666,8 +666,12 @@ settings, release 1.2's period, functional constraints and SLVT repair,
 and ``KEEP_TEST_MODE_BUFFER``. Its views are in ``views_1.6/``, and
 ``runs/r23_low_power_fast.rst`` has the runs.
 
-Release 1.6 is not signed off. ``signoff run
-signoff/enfield_dls_low_power_fast.toml`` ends in **SIGNOFF OPEN**: one of
+Release 1.6 is commit 48356a1, and it is not signed off. From a clean
+checkout of 48356a1 with an empty build folder, ``make signoff`` rebuilt it
+with releases 1.0 to 1.5 and its layout equals R23's file for file (R24,
+``runs/r24_release.rst``). ``signoff run
+signoff/enfield_dls_low_power_fast.toml`` ends in **SIGNOFF OPEN**, and
+the ``--release`` run in SIGNOFF FAIL on the same items: one of
 the locked bench's sixteen runs fails at 904.22 ps, because the bench
 chooses the ring header of a timed ``ALERT`` read by a phase window set
 for 1017.25 ps, and coverage and mutants, which need every run to pass,

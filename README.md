@@ -37,15 +37,18 @@ the records of its figures and its release.
 | 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20 and R22) | [R17](runs/r17_compact.rst), [R18](runs/r18_release.rst) |
 | 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20, again in R22) | [R19](runs/r19_metal_eco.rst), [R20](runs/r20_release.rst) |
 | 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | 17dbfac | SIGNOFF PASS (R22) | [R21](runs/r21_low_power.rst), [R22](runs/r22_release.rst) |
-| 1.6 | 1.5's, implemented again from synthesis at the faster clock | 1105.92 MHz | layout of fd97dc6 | SIGNOFF OPEN (R23): the locked bench's `meet` run, and coverage and mutants with it | [R23](runs/r23_low_power_fast.rst) |
+| 1.6 | 1.5's, implemented again from synthesis at the faster clock | 1105.92 MHz | 48356a1 | SIGNOFF OPEN (R23, again in R24); the release run fails on the same items: the locked bench's `meet` run, and coverage and mutants with it | [R23](runs/r23_low_power_fast.rst), [R24](runs/r24_release.rst) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
 
 Releases 1.0 to 1.5 are closed. Each release run ended in **SIGNOFF
-PASS** with nothing open. From a clean checkout of 17dbfac with an empty
-build folder, `make signoff` signed off all six releases again in 133
-minutes, and every project check passed on all six databases (R22).
+PASS** with nothing open. From a clean checkout of 48356a1 with an empty
+build folder, `make signoff` rebuilt all seven releases in 155 minutes and
+exited 0. Releases 1.0 to 1.5 signed off again, every project check passed
+on all seven databases, and all seven routed DEFs and netlists equal the
+development builds (R24). CI (`.ci/run`, 38 steps) passed on a3036f0 in
+15.6 minutes.
 
 Release 1.6 is not signed off. Its layout meets every timing, power,
 area, layout and drop-in target at 904.22 ps, and every project check
@@ -53,8 +56,8 @@ passes on it, but one of the locked bench's sixteen runs fails at that
 period (the `meet` case of `ALERT`, whose capture-cycle search rests on a
 phase window set for 1017.25 ps), so sign-off ends in **SIGNOFF OPEN**
 with bench, gatesim, coverage and mutants under the four rows of the
-pending list (`signoff/pending`). The items in the next section stay
-open.
+pending list (`signoff/pending`), and `signoff run --release` on it fails
+on the same four (R24). The items in the next section stay open.
 
 The description of each release, with its targets, figures and runs, is
 in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
