@@ -48,7 +48,7 @@ build folder, `make signoff` rebuilt all seven releases in 155 minutes and
 exited 0. Releases 1.0 to 1.5 signed off again, every project check passed
 on all seven databases, and all seven routed DEFs and netlists equal the
 development builds (R24). CI (`.ci/run`, 38 steps) passed on a3036f0 in
-15.6 minutes.
+15.6 minutes and on 7292795, the release record, in 18.5 minutes.
 
 Release 1.6 is not signed off. Its layout meets every timing, power,
 area, layout and drop-in target at 904.22 ps, and every project check
