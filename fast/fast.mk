@@ -92,7 +92,8 @@ fast-check-run:
 	$(MAKE) --no-print-directory fast-views-same || status=1; \
 	exit $$status
 
-fast-signoff: fast-views
+# The frozen entry reads release 1.1's routed DEF, so that is built first
+fast-signoff: fast-views eco-gds
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(FAST_SIGNOFF)
 
 # Equivalence of the placed netlist with release 1.1's RTL, and the

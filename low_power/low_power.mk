@@ -188,7 +188,7 @@ LP_SIGNOFF_RUN = build/signoff/enfield_dls_low_power
 
 .PHONY: low-power-gates low-power-power-split
 
-low-power-gates: low-power-gds
+low-power-gates: low-power-gds compact-eco-gds
 	$(call PNR_RUN_AT,$(LP_DIR)) scripts/clock_gates.tcl > $(LP_DIR)/logs/11_clock_gates.log 2>&1 \
 	    || { tail -5 $(LP_DIR)/logs/11_clock_gates.log; exit 1; }
 	python3 scripts/clock_gate_table.py --gates $(LP_DIR)/reports/clock_gates.tsv \

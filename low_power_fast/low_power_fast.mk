@@ -117,7 +117,8 @@ low-power-fast-drop-in:
 	python3 scripts/lef_same.py --reference $(LF_SAME_REFERENCE)/enfield_dls.lef --lef $(LF_SAME_LEF) \
 	    --reference-order $(LF_SAME_REFERENCE)/pin_order.csv --order $(LF_SAME_ORDER)
 
-low-power-fast-signoff: low-power-fast-views
+# The frozen entry reads release 1.5's routed DEF, so that is built first
+low-power-fast-signoff: low-power-fast-views low-power-gds
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(LF_SIGNOFF)
 
 # ----------------------------------------------------------------------------
@@ -163,7 +164,7 @@ low-power-fast-power-estimate: $(LP_STAMP)
 # The enables are timed with the level's constraints
 low-power-fast-gates: FUNC_SDC = $(LF_SDC)
 low-power-fast-gates: SLVT_REPAIR = 1
-low-power-fast-gates: low-power-fast-gds
+low-power-fast-gates: low-power-fast-gds low-power-gds
 	$(call PNR_RUN_AT,$(LF_DIR)) scripts/clock_gates.tcl > $(LF_DIR)/logs/11_clock_gates.log 2>&1 \
 	    || { tail -5 $(LF_DIR)/logs/11_clock_gates.log; exit 1; }
 	python3 scripts/clock_gate_table.py --gates $(LF_DIR)/reports/clock_gates.tsv \
