@@ -27,6 +27,11 @@ RESET_SIM_RUN = $(SIM_TOOL) sim -f $(RTL_LIST) -v $(CELL_MODEL_DIR)/asap7sc7p5t_
                 $(SRAM_MODELS) scripts/reset_x_check.sv --top reset_x_check --seed 1 +order=$(1) +core_period_ns=$(RESET_CORE_PERIOD) \
                 $(if $(2),--two-state=random:$(2) --two-state-module enfield_dls)
 
+# The testbench as a simulation binary $(2)/bench, from the file list $(1),
+# as the sign-off command builds it (--binary --timing)
+BENCH_BUILD = $(SIM_TOOL) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -f $(1) --top-module enfield_dls_tb \
+              -Mdir $(2)/obj -o ../bench -j 2 > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
