@@ -669,4 +669,87 @@ the header, and the bench's search misses it by one edge. The case fails
 on the RTL and both netlists at this period, passes at 1017.25 ps on the
 same RTL, and passes at 900 and 910 ps. The bench is locked, so the run
 stays failing and open in the pending list (plan, section 16.5; run
-R23).
+R23). The finding is closed by release 1.6's
+bench correction, whose findings follow (section 10; run R25).
+
+10 Release 1.6 bench correction findings
+========================================
+
+The findings below were raised against the correction of the bench's
+timed reads for release 1.6 (plan, section 16.6) before it was written,
+from the plan's sections 14 and 16, the testbench with release 1.1's and
+1.4's bench patches, the ``meet`` and ``alert`` case files, the ring node
+and register RTL, the pending rows and run record of release 1.6, and the
+sign-off command's help. Each has its fix and the check or run that
+covers it. The correction is ``low_power_fast/tb.patch``, applied to a
+copy of release 1.5's bench for release 1.6 alone.
+
+.. list-table:: Release 1.6 bench correction findings
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BC-01
+     - With the counting origin at the request edge itself, offset 0
+       already has the event sampled on the second core edge after it,
+       while the request is taken on E1 and the capture cycle runs from
+       E3 to E4: the capture offset is 1, the search's ``low`` stays 0
+       and every run fails. Counting core edges from the header fails at
+       904 ps too, where about one ring falling edge in 113 lands on a
+       core rising edge and the count depends on process order.
+     - high
+     - The origin is the core edge ``TIMED_ORIGIN`` = 32 edges before
+       E1, with E1 taken from the request edge's time (header plus
+       70 ns) and the simulated ``core_clk`` period. The patch gives the
+       range 2 to 63: at 1 or 0 the search ends with ``low`` = 0, and
+       above 63 the origin can lie before the header at 1100 ps.
+     - The meet case at every point of the sweep, 850 to 1100 ps, with
+       offset 32 in every search; release 1.6's bench, gatesim,
+       coverage and mutants in sign-off (R25)
+   * - BC-02
+     - A self-check that each timed read's request edge lies the same
+       number of core edges after the origin holds by construction,
+       since the bench derives both from the header's time, so it can't
+       fail.
+     - medium
+     - The bench checks what the ports show: every capture search of a
+       case must return the case's first offset, and that offset must
+       be ``TIMED_ORIGIN``, which the ring-to-core handshake of the
+       specification (section 4.2, now with the latency from E1) gives.
+       Each fails with its own message. It adds no events.
+     - Seen to fail on a bench copy with the old origin at 904.22 ps
+       ("capture offset 78, where the ring-to-core handshake gives 32")
+       and on both capture-cycle faulty copies of ``dls_regs`` at every
+       sweep point (R25)
+   * - BC-03
+     - At 1000 ps the ring period is 20 core periods and every request
+       edge lies 0.8 into a core cycle, outside the window of 0.2 to
+       0.65, so the wait for a header never ends and the run stops on
+       the watchdog. Near such a lock every header of a run has nearly
+       the same phase.
+     - medium
+     - The window is 0.1 to 0.9 of a cycle, and the wait fails with its
+       own message after 400 ring cycles. The sweep prints the spread of
+       the admitted request phases at each point and marks a point whose
+       ring period is a whole number of core periods.
+     - The sweep: 1000 ps passes with every phase at 0.800 and is
+       marked; at 200 ps, where every request edge falls on a core edge,
+       the wait fails with its message (R25)
+   * - BC-04
+     - Six of release 1.4's eight faulty copies of ``dls_regs`` are
+       caught by untimed reads. The lost-event copy fails at a meet word
+       with "register 0c reads 0000, expected 0001", the message that
+       the locked bench gives on correct RTL at 904.22 ps, so a plain
+       failure at that period proves nothing.
+     - medium
+     - The eight copies are committed as patches
+       (``tests/cases/alert_faults/``). Each runs on the meet run and on
+       the alert run, and the corrected bench must fail it at the case
+       word and with the kind of message that the locked bench gives at
+       1017.25 ps, at 1017.25, 904.22, 850 and 1100 ps; the two
+       capture-cycle copies run at every sweep point.
+     - The faulty-copy table of ``make low-power-fast-bench-sweep`` (R25)

@@ -424,6 +424,26 @@ two-flop synchronizer, takes the read data and drops the request. The
 core side then drops the acknowledge, and the ring side returns to idle
 when it sees the acknowledge low.
 
+The ring node raises its request on the ``ring_clk`` rising edge that
+samples the packet's fourth byte, 3.5 ring cycles (70 ns) after the
+falling edge on which the header is driven. Counted from E1, the first
+``core_clk`` rising edge after the request edge, the core side's latency
+is fixed:
+
+- The first synchronizer flop takes the request on E1 and the second on
+  E2.
+- The access flag is set on E3. The core side performs the access in the
+  cycle from E3 to E4, the access's capture cycle: a read's data is
+  captured on E4, and a write takes effect on E4.
+- An overrun strobe or a dropped retransmission request reaches the
+  registers in the cycle after the edge that samples it at its port. A
+  read of ``OVERRUNS``, ``RTX_DROPS`` or ``ALERT`` therefore counts an
+  event sampled on E2 or earlier, and not one sampled on E3 or later; an
+  event sampled on E3 is the one in the read's capture cycle.
+
+A request edge inside the first flop's setup window of a core edge can
+move E1 by one edge.
+
 Each side sees the other's reset through a synchronizer. When the ring
 side sees the core in reset with a request pending, it drops the request
 and sets the error flag, which the next collect reports. This holds also
@@ -2032,3 +2052,50 @@ pass. A probe configuration without the ``meet`` case, at 904.22 ps,
 reached 100% of lines, 99.7% of branches and 28 of 30 and 20 of 20
 mutants. The mending is a bench change: a phase window that is derived
 from the period, or a count from the request edge.
+
+16.6 The bench's timed reads at any period
+------------------------------------------
+
+Release 1.6 has a bench of its own: release 1.5's, with the level's patch
+``low_power_fast/tb.patch``, in ``build/low_power_fast/src/tb``
+(``make low-power-fast-sources``). The level's design file names it, and
+the RTL stays release 1.5's. The locked bench, cases and workload don't
+change, and releases 1.4 and 1.5 keep the bench that they were signed
+off with.
+
+The cause is the count from the header. The number of core edges between
+a header at phase h of its core cycle and its request edge 70 ns later is
+floor(h + 70/T) - floor(h). At T = 1017.25 ps the window admits only
+headers for which it is 69; at 904.22 ps it admits headers on both sides
+of the step from 77 to 78.
+
+The correction:
+
+- **Origin.** A timed read's events are counted from the timing origin,
+  the core edge ``TIMED_ORIGIN`` = 32 edges before E1, the first core
+  edge after the request edge (specification, section 4.2). E1 is taken
+  from the request edge's time (header plus 70 ns) and the simulated
+  ``core_clk`` period, never by counting core edges from the header. An
+  event at offset N is sampled on the (N + 2)nd core edge after the
+  origin, so the capture search finds 32 whatever the period. The
+  constant lies from 2 to 63: at 1 or 0 the search ends with its lower
+  bound at 0 and fails, and above 63 the origin can lie before the
+  header at 1100 ps, where E1 is 64 or 65 edges after it.
+- **Window.** The request edge only has to stay off a core edge, so it
+  may fall 0.1 to 0.9 into a cycle. The wait for such a header fails
+  with its own message after 400 ring cycles.
+- **Check at the ports.** Every capture search of a case must return
+  the case's first offset, and that offset must be 32; each fails with
+  its own message. The check adds no events, so the case files' counts
+  stay valid.
+- **Trace.** Under ``+timed_trace`` the bench prints each timed read's
+  request phase and origin and each case word. Sign-off does not set it.
+
+The search, its range and steps, the meet reads one edge early and in the
+capture cycle, the expected values and the case files are unchanged.
+``make low-power-fast-bench-sweep`` builds release 1.5's bench, the
+corrected bench, a copy of the corrected bench with the old origin, and
+both benches on each of the eight faulty copies of ``dls_regs``
+(``tests/cases/alert_faults/``), runs them and judges the tables. It takes
+about a minute and is a landing check. Its figures are in the run
+record R25.

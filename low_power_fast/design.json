@@ -45,7 +45,7 @@
   "bench": {
     "top": "enfield_dls_tb",
     "files": [
-      "build/low_power/src/tb/enfield_dls_tb.sv"
+      "build/low_power_fast/src/tb/enfield_dls_tb.sv"
     ],
     "inc": [],
     "data": [

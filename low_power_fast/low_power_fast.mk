@@ -10,10 +10,34 @@
 # TARGET in a second make that is given the level's settings.
 
 LF_DIR      = build/low_power_fast
+LF_SRC      = $(LF_DIR)/src
+LF_TB_STAMP = $(LF_SRC)/patched
+LF_TB_PATCH = low_power_fast/tb.patch
 LF_SIGNOFF  = signoff/enfield_dls_low_power_fast.toml
 LF_LIMITS   = signoff/enfield_dls_low_power_fast.limits.toml
 LF_SDC      = constraints/enfield_dls_fast_func.sdc
 LF_PERIOD   = 0.90422
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+# Release 1.5's bench with the level's correction of the timed reads
+# (low_power_fast/tb.patch). The RTL stays release 1.5's, in
+# build/low_power/src; the bench list names the level's bench.
+.PHONY: low-power-fast-sources
+
+low-power-fast-sources: $(LF_TB_STAMP)
+
+$(LF_TB_STAMP): $(LP_STAMP) $(LF_TB_PATCH)
+	rm -rf $(LF_SRC)
+	mkdir -p $(LF_SRC)
+	cp -r $(LP_SRC)/tb $(LF_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(LF_SRC) < $(LF_TB_PATCH)
+	sed -i -e 's|$(LP_SRC)/tb/|$(LF_SRC)/tb/|' $(LF_SRC)/tb/bench.f
+	grep -q '^$(LF_SRC)/tb/enfield_dls_tb.sv$$' $(LF_SRC)/tb/bench.f
+	! grep -q '$(LP_SRC)/tb/' $(LF_SRC)/tb/bench.f
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -118,7 +142,7 @@ low-power-fast-drop-in:
 	    --reference-order $(LF_SAME_REFERENCE)/pin_order.csv --order $(LF_SAME_ORDER)
 
 # The frozen entry reads release 1.5's routed DEF, so that is built first
-low-power-fast-signoff: low-power-fast-views low-power-gds
+low-power-fast-signoff: low-power-fast-views low-power-gds $(LF_TB_STAMP)
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(LF_SIGNOFF)
 
 # ----------------------------------------------------------------------------
@@ -157,9 +181,9 @@ LF_SIGNOFF_RUN = build/signoff/enfield_dls_low_power_fast
 
 .PHONY: low-power-fast-power-estimate low-power-fast-gates low-power-fast-power-split
 
-low-power-fast-power-estimate: $(LP_STAMP)
+low-power-fast-power-estimate: $(LF_TB_STAMP)
 	$(MAKE) --no-print-directory power-estimate FLOW_DIR=$(LF_DIR) STAGE=$(STAGE) FUNC_SDC=$(LF_SDC) SLVT_REPAIR=1 \
-	    GRADE_ENV='$(LF_LEVEL_ENV)' POWER_BENCH=$(LP_SRC)/tb/bench.f POWER_LIMITS=$(LF_LIMITS) POWER_PERIOD=$(LF_PERIOD)
+	    GRADE_ENV='$(LF_LEVEL_ENV)' POWER_BENCH=$(LF_SRC)/tb/bench.f POWER_LIMITS=$(LF_LIMITS) POWER_PERIOD=$(LF_PERIOD)
 
 # The enables are timed with the level's constraints
 low-power-fast-gates: FUNC_SDC = $(LF_SDC)
@@ -176,3 +200,50 @@ low-power-fast-power-split:
 	python3 scripts/power_split.py --run $(LF_SIGNOFF_RUN) --limits $(LF_LIMITS) --def $(LF_FINAL_DEF) \
 	    > $(LF_DIR)/reports/power_split.rpt || { cat $(LF_DIR)/reports/power_split.rpt; exit 1; }
 	cat $(LF_DIR)/reports/power_split.rpt
+
+# ----------------------------------------------------------------------------
+# Timed reads of the level's bench over core_clk periods
+# ----------------------------------------------------------------------------
+
+# The meet case at 850 to 1100 ps on release 1.5's RTL with release 1.5's
+# bench and the level's, release 1.4's faulty copies of dls_regs
+# (tests/cases/alert_faults) on the meet and alert runs, the checks of the
+# correction and the level's runs at 1017.25 ps; the table is in
+# $(LF_SWEEP_DIR)/sweep.rpt. Each bench is built by BENCH_BUILD
+# (tools/checks.mk).
+LF_SWEEP_DIR    = $(LF_DIR)/bench_sweep
+LF_FAULTS       = $(patsubst tests/cases/alert_faults/regs_%.patch,%,$(wildcard tests/cases/alert_faults/regs_*.patch))
+LF_TIMED_ORIGIN = $(shell sed -n 's/^ *localparam int  *TIMED_ORIGIN *= *\([0-9]*\);.*/\1/p' $(LF_SRC)/tb/enfield_dls_tb.sv)
+
+# $(1) bench name, $(2) RTL file list, $(3) testbench source: the file list
+# of one bench, with release 1.5's cell and SRAM models
+LF_BENCH_LIST = mkdir -p $(LF_SWEEP_DIR)/$(1) && \
+                { echo "-f $(2)"; grep -e '^-v ' -e '/tb/models/' $(LP_SRC)/tb/bench.f; echo "$(3)"; } > $(LF_SWEEP_DIR)/$(1)/bench.f
+
+.PHONY: low-power-fast-bench-sweep
+
+low-power-fast-bench-sweep: $(LF_TB_STAMP) scripts/bench_sweep.py scripts/bench_variant.py
+	rm -rf $(LF_SWEEP_DIR)
+	mkdir -p $(LF_SWEEP_DIR)/src
+	python3 scripts/bench_variant.py trace --bench $(LP_SRC)/tb/enfield_dls_tb.sv --out $(LF_SWEEP_DIR)/src/locked_trace.sv
+	python3 scripts/bench_variant.py old-origin --bench $(LF_SRC)/tb/enfield_dls_tb.sv --out $(LF_SWEEP_DIR)/src/old_origin.sv
+	$(call LF_BENCH_LIST,locked,$(LP_SRC)/rtl/files.f,$(LP_SRC)/tb/enfield_dls_tb.sv)
+	$(call LF_BENCH_LIST,corrected,$(LP_SRC)/rtl/files.f,$(LF_SRC)/tb/enfield_dls_tb.sv)
+	$(call LF_BENCH_LIST,old_origin,$(LP_SRC)/rtl/files.f,$(LF_SWEEP_DIR)/src/old_origin.sv)
+	for fault in $(LF_FAULTS); do \
+	    mkdir -p $(LF_SWEEP_DIR)/src/$$fault && cp -r $(LP_SRC)/rtl $(LF_SWEEP_DIR)/src/$$fault/ && \
+	    patch -p1 --no-backup-if-mismatch -s -d $(LF_SWEEP_DIR)/src/$$fault < tests/cases/alert_faults/regs_$$fault.patch && \
+	    sed -e "s|$(LP_SRC)/rtl/dls_regs.sv|$(LF_SWEEP_DIR)/src/$$fault/rtl/dls_regs.sv|" $(LP_SRC)/rtl/files.f \
+	        > $(LF_SWEEP_DIR)/src/$$fault/files.f && \
+	    grep -q "src/$$fault/rtl/dls_regs.sv" $(LF_SWEEP_DIR)/src/$$fault/files.f && \
+	    $(call LF_BENCH_LIST,$${fault}_locked,$(LF_SWEEP_DIR)/src/$$fault/files.f,$(LF_SWEEP_DIR)/src/locked_trace.sv) && \
+	    $(call LF_BENCH_LIST,$${fault}_corrected,$(LF_SWEEP_DIR)/src/$$fault/files.f,$(LF_SRC)/tb/enfield_dls_tb.sv) \
+	    || exit 1; \
+	done
+	for bench in $(LF_SWEEP_DIR)/*/bench.f; do \
+	    $(call BENCH_BUILD,$$bench,$$(dirname $$bench)) || exit 1; \
+	done
+	test -n "$(LF_TIMED_ORIGIN)"
+	python3 scripts/bench_sweep.py --build $(LF_SWEEP_DIR) --faults $(LF_FAULTS) --design low_power_fast/design.json \
+	    --origin $(LF_TIMED_ORIGIN) --jobs $(THREADS) > $(LF_SWEEP_DIR)/sweep.rpt; \
+	    status=$$?; cat $(LF_SWEEP_DIR)/sweep.rpt; exit $$status

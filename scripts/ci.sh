@@ -136,13 +136,17 @@ step low-power-placed make low-power-check-placed THREADS="$threads"
 step low-power-floorplan make low-power-check-floorplan THREADS="$threads"
 step low-power-equivalence make low-power-equivalence THREADS="$threads"
 
-# Release 1.6, release 1.5 at 1105.92 MHz: lock, design and bench of its
-# configuration (the bench at 904.22 ps), its flow through global
-# placement with the placed-design, floorplan and spare-cell checks,
-# --early on its placed DEF (beside the steps below) and the placed
-# netlist against release 1.5's RTL
+# Release 1.6, release 1.5 at 1105.92 MHz: its bench (release 1.5's with
+# the level's timed-read correction), lock, design and bench of its
+# configuration (the bench at 904.22 ps), the timed-read sweep with the
+# faulty copies of dls_regs, its flow through global placement with the
+# placed-design, floorplan and spare-cell checks, --early on its placed
+# DEF (beside the steps below) and the placed netlist against release
+# 1.5's RTL
+step low-power-fast-sources make low-power-fast-sources
 step low-power-fast-function signoff run signoff/enfield_dls_low_power_fast.toml --only lock,design,bench \
     --out build/signoff-ci-low-power-fast
+step low-power-fast-bench-sweep make low-power-fast-bench-sweep THREADS="$threads"
 step low-power-fast-place make low-power-fast-place THREADS="$threads"
 step_bg low-power-fast-early make low-power-fast-early THREADS="$threads"
 step low-power-fast-placed make low-power-fast-check-placed THREADS="$threads"
