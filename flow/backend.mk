@@ -181,7 +181,7 @@ pin-offset-check: $(FINAL_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(FINAL_GDS) $(LAYOUT_PNG) views eco-views fast-views fast-layout-picture compact-views compact-layout-picture \
          compact-eco-synth compact-eco-views compact-eco-layout-picture low-power-views low-power-layout-picture \
-         low-power-fast-views low-power-fast-layout-picture
+         low-power-fast-views low-power-fast-layout-picture low-power-fast-sources
 	test "$(FLOW_DIR)" = build/flow || { echo "signoff: $(SIGNOFF) reads build/flow, not $(FLOW_DIR)"; exit 1; }
 	status=0; \
 	$(CLOCK_TREE_CHECK) || status=1; \
@@ -207,5 +207,6 @@ signoff: $(FINAL_GDS) $(LAYOUT_PNG) views eco-views fast-views fast-layout-pictu
 	$(MAKE) --no-print-directory low-power-checks || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(LP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory low-power-fast-checks || status=1; \
+	$(MAKE) --no-print-directory low-power-fast-bench-sweep || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(LF_SIGNOFF) || status=1; \
 	exit $$status
