@@ -397,3 +397,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,277
      - r24_release
+   * - R25, release 1.6, level's bench
+     - 6f45dea, R23's layout
+     - bench sweep and faulty copies; clean rebuild of the level alone (1b53fe8, SIGNOFF OPEN, frozen passed); sign-off, whole, SIGNOFF PASS
+     - +43.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,277
+     - r25_bench_correction
