@@ -2051,7 +2051,8 @@ the pending list with coverage and mutants, which need every run to
 pass. A probe configuration without the ``meet`` case, at 904.22 ps,
 reached 100% of lines, 99.7% of branches and 28 of 30 and 20 of 20
 mutants. The mending is a bench change: a phase window that is derived
-from the period, or a count from the request edge.
+from the period, or a count from the request edge. Section 16.6 gives the
+correction, with which release 1.6 signs off (R25).
 
 16.6 The bench's timed reads at any period
 ------------------------------------------

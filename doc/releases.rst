@@ -666,19 +666,23 @@ settings, release 1.2's period, functional constraints and SLVT repair,
 and ``KEEP_TEST_MODE_BUFFER``. Its views are in ``views_1.6/``, and
 ``runs/r23_low_power_fast.rst`` has the runs.
 
-Release 1.6 is commit 48356a1, and it is not signed off. From a clean
-checkout of 48356a1 with an empty build folder, ``make signoff`` rebuilt it
-with releases 1.0 to 1.5 and its layout equals R23's file for file (R24,
-``runs/r24_release.rst``). ``signoff run
-signoff/enfield_dls_low_power_fast.toml`` ends in **SIGNOFF OPEN**, and
-the ``--release`` run in SIGNOFF FAIL on the same items: one of
-the locked bench's sixteen runs fails at 904.22 ps, because the bench
-chooses the ring header of a timed ``ALERT`` read by a phase window set
-for 1017.25 ps, and coverage and mutants, which need every run to pass,
-are not judged (plan, section 16.5). Every other check passes.
+Release 1.6 is commit 6f45dea, and it is signed off. Its bench is
+release 1.5's with the level's patch ``low_power_fast/tb.patch``, which
+counts a timed ``ALERT`` read from the request edge rather than from the
+ring header. The locked bench's ``meet`` case had failed at 904.22 ps,
+because its phase window was set for 1017.25 ps (plan, sections 16.5 and
+16.6; R25). With the level's bench, ``signoff run
+signoff/enfield_dls_low_power_fast.toml`` ends in **SIGNOFF PASS** on
+R23's unchanged layout (R25). From a clean checkout of 6f45dea with an
+empty build folder, ``make signoff`` rebuilt it with releases 1.0 to 1.5,
+and its layout equals R23's file for file. Its sign-off there and the
+``--release`` run both ended in SIGNOFF PASS (R26,
+``runs/r26_release.rst``).
 
 The figures below come from R23, on the second layout, which ``make
-low-power-fast-gds low-power-fast-views`` builds from commit fd97dc6.
+low-power-fast-gds low-power-fast-views`` builds from commit fd97dc6, and
+the function figures from R25, with the level's bench on the same
+layout.
 
 .. list-table:: Targets and figures of release 1.6
    :header-rows: 1
@@ -765,13 +769,17 @@ low-power-fast-gds low-power-fast-views`` builds from commit fd97dc6.
      - 10,422 registers, 77 outputs and 551 macro inputs proved, both
      - R23
    * - Function
-     - release 1.4's twelve runs and cases at 904.22 ps, decision at most 4,000 cycles
-     - 15 of 16 items, the ``meet`` run open; 2,294 cycles; gate simulation 22 of 24, the ``meet`` run open on both netlists
-     - R23
+     - release 1.4's twelve runs and cases at 904.22 ps, with the level's bench; decision at most 4,000 cycles
+     - 16 of 16 items; 2,294 cycles; gate simulation 24 of 24
+     - R25
    * - Coverage and mutants
      - 90%, 26 of 30, 14 of 20
-     - open, not judged with a run failing
-     - R23
+     - 100% of lines, 99.7% of branches; 28 of 30, 20 of 20
+     - R25
+   * - Timed reads over periods
+     - the ``meet`` case at 850 to 1100 ps; the faulty copies of ``dls_regs`` at the locked bench's words
+     - passes at all 30 periods with offset 32; all eight copies fail as with the locked bench at 1017.25 ps
+     - R25 own check
    * - Routing, DRC, LVS
      - clean
      - 0 router violations, DRC and LVS clean

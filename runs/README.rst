@@ -407,3 +407,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,277
      - r25_bench_correction
+   * - R26, release 1.6
+     - 6f45dea
+     - seven releases, sign-off, whole, all SIGNOFF PASS; release 1.6, release (SIGNOFF PASS)
+     - +43.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,277
+     - r26_release

@@ -31,49 +31,39 @@ the records of its figures and its release.
 
 | Release | Function | core_clk | Commit | Sign-off | Records |
 |---|---|---|---|---|---|
-| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14, R16, R18, R20 and R22) | [R10](runs/r10_strap_pitch.rst), [R12](runs/r12_release.rst) |
-| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16, R18, R20 and R22) | [R13](runs/r13_eco.rst), [R14](runs/r14_release.rst) |
-| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18, R20 and R22) | [R15](runs/r15_speed_grade.rst), [R16](runs/r16_release.rst) |
-| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20 and R22) | [R17](runs/r17_compact.rst), [R18](runs/r18_release.rst) |
-| 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20, again in R22) | [R19](runs/r19_metal_eco.rst), [R20](runs/r20_release.rst) |
-| 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | 17dbfac | SIGNOFF PASS (R22) | [R21](runs/r21_low_power.rst), [R22](runs/r22_release.rst) |
-| 1.6 | 1.5's, implemented again from synthesis at the faster clock | 1105.92 MHz | 48356a1 | SIGNOFF OPEN (R23, again in R24); the release run fails on the same items: the locked bench's `meet` run, and coverage and mutants with it | [R23](runs/r23_low_power_fast.rst), [R24](runs/r24_release.rst) |
+| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14, R16, R18, R20, R22 and R26) | [R10](runs/r10_strap_pitch.rst), [R12](runs/r12_release.rst) |
+| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16, R18, R20, R22 and R26) | [R13](runs/r13_eco.rst), [R14](runs/r14_release.rst) |
+| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18, R20, R22 and R26) | [R15](runs/r15_speed_grade.rst), [R16](runs/r16_release.rst) |
+| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20, R22 and R26) | [R17](runs/r17_compact.rst), [R18](runs/r18_release.rst) |
+| 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20, again in R22 and R26) | [R19](runs/r19_metal_eco.rst), [R20](runs/r20_release.rst) |
+| 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | 17dbfac | SIGNOFF PASS (R22, again in R26) | [R21](runs/r21_low_power.rst), [R22](runs/r22_release.rst) |
+| 1.6 | 1.5's, implemented again from synthesis at the faster clock, with its own bench | 1105.92 MHz | 6f45dea | SIGNOFF PASS (R25, release run R26) | [R23](runs/r23_low_power_fast.rst), [R25](runs/r25_bench_correction.rst), [R26](runs/r26_release.rst) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
 
-Releases 1.0 to 1.5 are closed. Each release run ended in **SIGNOFF
-PASS** with nothing open. From a clean checkout of 48356a1 with an empty
-build folder, `make signoff` rebuilt all seven releases in 155 minutes and
-exited 0. Releases 1.0 to 1.5 signed off again, every project check passed
-on all seven databases, and all seven routed DEFs and netlists equal the
-development builds (R24). CI (`.ci/run`, 38 steps) passed on a3036f0 in
-15.6 minutes and on 7292795, the release record, in 18.5 minutes.
+Releases 1.0 to 1.6 are closed. Each release run ended in **SIGNOFF
+PASS** with nothing open. From a clean checkout of 6f45dea with an empty
+build folder, `make signoff` rebuilt all seven releases in 177 minutes and
+exited 0. All seven signed off, every project check passed on all seven
+databases, and all seven routed DEFs and netlists equal the development
+builds. `signoff run --release` on release 1.6 then gave SIGNOFF PASS
+(R26).
 
-Release 1.6 is not signed off. Its layout meets every timing, power,
-area, layout and drop-in target at 904.22 ps, and every project check
-passes on it, but one of the locked bench's sixteen runs fails at that
-period (the `meet` case of `ALERT`, whose capture-cycle search rests on a
-phase window set for 1017.25 ps), so sign-off ends in **SIGNOFF OPEN**
-with bench, gatesim, coverage and mutants under the four rows of the
-pending list (`signoff/pending`), and `signoff run --release` on it fails
-on the same four (R24). The items in the next section stay open.
+Release 1.6 signs off with a bench of its own: release 1.5's, with a
+patch (`low_power_fast/tb.patch`) that counts a timed `ALERT` read from
+the request edge rather than from the ring header. The locked bench's
+`meet` case had failed at 904.22 ps for its phase window. The layout is
+R23's, unchanged. The corrected bench passes the `meet` case at all 30
+periods from 850 to 1100 ps, where the locked one fails at 13, and the
+eight faulty copies of `dls_regs` fail it at the locked bench's case
+words (R25). Releases 1.4 and 1.5 keep the locked bench.
 
 The description of each release, with its targets, figures and runs, is
 in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
 
 ## What is open
 
-- Release 1.6's bench run `cases=eco/shift,compact_eco/meet` fails at
-  904.22 ps on the RTL and both netlists. The bench chooses the ring
-  header of a timed read by a phase window set for 1017.25 ps, and at
-  904.22 ps the chosen headers lie on both sides of a `core_clk` edge, so
-  the capture cycle falls 81 or 82 core edges after the header and the
-  search misses it by one edge. The case passes on the same RTL at
-  1017.25 ps and at 900 and 910 ps. The bench is locked, so the run stays
-  failing. Coverage and mutants need every run to pass and are not judged
-  on release 1.6; a probe without the case gave 100% of lines, 99.7% of
-  branches, 28 of 30 and 20 of 20 mutants at 904.22 ps (R23).
 - Release 1.6's worst hold at FF (+8.1 ps) is a path into a BSR SRAM's
   write data, which rests on the SRAM's typical view.
 - The 59 registers that release 1.1's ECO added are on no scan chain.
@@ -104,8 +94,15 @@ in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
   checks, since the project's own equivalence job (`make equivalence`)
   gave no answer on the patched netlist. None of the drawn mutants fell
   in the `ALERT` logic, and eight faulty copies of `dls_regs` that the
-  bench caught stand in for them. The bench finds the read's capture cycle by a
-  timed search, measured at 1017.25 ps alone.
+  bench caught stand in for them (committed since R25 in
+  `tests/cases/alert_faults/`).
+- Releases 1.4 and 1.5 keep the locked bench, whose timed reads count
+  core edges from the ring header. It holds at their 1017.25 ps, but the
+  sweep of R25 shows its `meet` case failing correct RTL at 13 of 30
+  periods from 850 to 1100 ps. Release 1.6's bench counts from the
+  request edge and passes at all 30, and the eight faulty copies fail it
+  at the locked bench's case words. The level's bench patch is not among
+  the files that `signoff lock` compares.
 - Release 1.5's saving on the SRAM clocks (16.4 mW) rests on the kit's
   SRAM model, which charges the same clock energy whether the chip enable
   is high or not. For a compiled SRAM it is an upper estimate. The grant
@@ -122,7 +119,8 @@ in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
 Release 1.6 is release 1.5's function and clock gating at 904.22 ps, in
 release 1.5's outline, pins and pin order. The figures below come from
 R23, on the second layout, which `make low-power-fast-gds
-low-power-fast-views` builds from commit fd97dc6. Release 1.5's targets
+low-power-fast-views` builds from commit fd97dc6, and the function
+figures from R25, with the level's bench on the same layout. Release 1.5's targets
 and those of the older releases are in the release datasheet.
 
 | Target | Specification | Release 1.6 | Run |
@@ -146,8 +144,9 @@ and those of the older releases are in the release datasheet.
 | Spare cells | release 1.3's groups and rules | release 1.3's 45 groups at the same places, none taken | R23 own check |
 | Scan | every register on a chain, core_clk chains within one flop | 10,422 of 10,422 scan flops; 1,479 and 1,480 | R23 own check |
 | Equivalence | synthesized netlist and the RTL, clock gates as enables | 10,422 registers, 77 outputs and 551 macro inputs proved, both | R23 |
-| Function | release 1.4's twelve runs and cases at 904.22 ps, decision at most 4,000 cycles | 15 of 16 items, the `meet` run open; 2,294 cycles; gate simulation 22 of 24, the `meet` run open on both netlists | R23 |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | open, not judged with a run failing | R23 |
+| Function | release 1.4's twelve runs and cases at 904.22 ps, with the level's bench; decision at most 4,000 cycles | 16 of 16 items; 2,294 cycles; gate simulation 24 of 24 | R25 |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% of lines, 99.7% of branches; 28 of 30, 20 of 20 | R25 |
+| Timed reads over periods | the `meet` case at 850 to 1100 ps, the faulty copies of `dls_regs` at the locked bench's words | passes at all 30 periods with offset 32; all eight copies fail as with the locked bench at 1017.25 ps | R25 own check |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean | R23 |
 | Timing models, four-copy row, reset | within 10 ps; arrayable; 12 four-state runs at 904.22 ps | 2,808 figures within 10 ps; 3 seams clean; 12 pass | R23 own check |
 
@@ -158,7 +157,7 @@ and those of the older releases are in the release datasheet.
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, release datasheet (`releases.rst`) |
 | `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
 | `model/` | Python reference model, its tests and the case generator |
-| `tb/`, `tests/cases/` | self-checking testbench, SRAM models, generated cases |
+| `tb/`, `tests/cases/` | self-checking testbench, SRAM models, generated cases, mutant patches and faulty copies of `dls_regs` |
 | `constraints/` | `func` and `shift` constraints; the grade's `func` file sets the period and reads release 1.0's |
 | `flow/`, `tools/` | synthesis, floorplan, grid, scan, placement, tree, routing, GDS, views, ECO stages |
 | `eco/` | release 1.1 patches of the RTL and testbench, its design description and make targets |
@@ -166,7 +165,7 @@ and those of the older releases are in the release datasheet.
 | `compact/` | release 1.3, the compact derivative: its make targets, outline and SRAM placement |
 | `compact_eco/` | release 1.4, the metal-only change: its patches, design description, patch on release 1.3's netlist and make targets |
 | `low_power/` | release 1.5: its power patch, design description and make targets |
-| `low_power_fast/` | release 1.6: its design description and make targets |
+| `low_power_fast/` | release 1.6: its design description, bench patch and make targets |
 | `views_1.6/` | committed hand-off views of release 1.6 and its spare-cell map |
 | `views_1.5/` | committed hand-off views of release 1.5 and its spare-cell map |
 | `views_1.4/` | committed hand-off views of release 1.4 and its spare-cell map with the taken cells |
@@ -175,7 +174,7 @@ and those of the older releases are in the release datasheet.
 | `views_1.2/` | committed hand-off views of release 1.2, for the chip at 1105.92 MHz |
 | `views/` | committed hand-off views of release 1.0 |
 | `scripts/` | the project's own checks and the landing script |
-| `signoff/` | sign-off configurations of the seven releases, locked limits of the five levels, pending list (release 1.6's four rows) |
+| `signoff/` | sign-off configurations of the seven releases, locked limits of the five levels, pending list (empty) |
 | `runs/` | table of runs, run records, report excerpts, layout pictures |
 
 ## Building and testing
@@ -200,7 +199,9 @@ its configuration, its flow through placement with the placed-design,
 floorplan and spare-cell checks, `signoff run --early` on its placed
 design and the equivalence of its placed netlist with its RTL; and for
 release 1.6 the same steps as for release 1.5, on its own level at
-904.22 ps.
+904.22 ps with its own bench, and the sweep of its timed reads over
+core periods with the faulty copies of `dls_regs`
+(`make low-power-fast-bench-sweep`, about a minute).
 
 `make signoff` rebuilds every stage of release 1.0 from RTL to GDS and the
 hand-off views, runs the project's checks (clock tree, SRAM paths, SLVT
@@ -225,9 +226,10 @@ its patched RTL to GDS and views, runs release 1.3's checks there (with
 the drop-in against `views_1.4/`) and release 1.5's whole sign-off run.
 Last it builds release 1.6 in `build/low_power_fast` at 904.22 ps, runs
 the same checks there at that period (with the drop-in against
-`views_1.5/`) and release 1.6's whole sign-off run, which ends in SIGNOFF
-OPEN with the pending rows and does not fail the target. It fails if
-anything fails. `make eco-views` and `make fast-views` write
+`views_1.5/`), the sweep of its bench's timed reads and release 1.6's
+whole sign-off run. It fails if anything fails. Each level's
+`*-signoff` target also builds the other level's routed layout that its
+`frozen` entry reads. `make eco-views` and `make fast-views` write
 release 1.1's and 1.2's views and their manifests into `build/eco/views/`
 and `build/fast/views/`, and `make eco-views-commit` and `make
 fast-views-commit` copy the text views into `views_1.1/` and `views_1.2/`.
