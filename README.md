@@ -48,7 +48,9 @@ build folder, `make signoff` rebuilt all seven releases in 177 minutes and
 exited 0. All seven signed off, every project check passed on all seven
 databases, and all seven routed DEFs and netlists equal the development
 builds. `signoff run --release` on release 1.6 then gave SIGNOFF PASS
-(R26).
+(R26). CI (`.ci/run`, 40 steps, release 1.6's bench sweep among them)
+passed on a30f243, the release record, in 18.7 minutes; later commits
+change only the README.
 
 Release 1.6 signs off with a bench of its own: release 1.5's, with a
 patch (`low_power_fast/tb.patch`) that counts a timed `ALERT` read from
