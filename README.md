@@ -103,8 +103,8 @@ in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
   sweep of R25 shows its `meet` case failing correct RTL at 13 of 30
   periods from 850 to 1100 ps. Release 1.6's bench counts from the
   request edge and passes at all 30, and the eight faulty copies fail it
-  at the locked bench's case words. The level's bench patch is not among
-  the files that `signoff lock` compares.
+  at the locked bench's case words. The level's bench patch is among the
+  locked files that `signoff lock` compares.
 - Release 1.5's saving on the SRAM clocks (16.4 mW) rests on the kit's
   SRAM model, which charges the same clock energy whether the chip enable
   is high or not. For a compiled SRAM it is an upper estimate. The grant
