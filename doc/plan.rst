@@ -2100,3 +2100,219 @@ both benches on each of the eight faulty copies of ``dls_regs``
 (``tests/cases/alert_faults/``), runs them and judges the tables. It takes
 about a minute and is a landing check. Its figures are in the run
 record R25.
+
+17 Release 1.7, the column macro
+================================
+
+Release 1.7 is release 1.5's function, clock gating and clock (983.04
+MHz) for a chip that stacks the four copies in one column, with the L2
+cluster to the west, the downlink PHY control to the east, and the
+register ring and the slot strobe running from the northern copy to the
+southern one. It is implemented again from synthesis to GDS in a 108.00 x
+162.00 um outline with the pins on the edges that the column needs, so it
+is not a drop-in for any earlier release. Releases 1.0 to 1.6 stay as
+they are. The level is ``enfield_dls_column`` (build folder
+``build/column``, files in ``column/``).
+
+17.1 Function, sources and files
+--------------------------------
+
+The RTL is release 1.5's, as ``low_power/low_power.mk`` builds it, and the
+bench is release 1.6's (release 1.5's bench with
+``low_power_fast/tb.patch``), with release 1.5's cases and workload at
+1017.25 ps. The ports, their names and their protocols are unchanged. The
+constraints are release 1.0's ``func`` and ``shift`` files. The settings
+are release 1.5's, and four more give the level its outline, SRAM
+placement, pin plan and grid. Each is unset for the other levels.
+
+.. list-table:: What the column macro adds
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.7
+     - Releases 1.0 to 1.6
+   * - ``OUTLINE_FILE``
+     - ``column/outline.tcl``
+     - ``flow/outline.tcl`` or ``compact/outline.tcl``
+   * - ``MACRO_PLACEMENT``
+     - ``column/macros.tcl``
+     - ``flow/floorplan.tcl`` or ``compact/macros.tcl``
+   * - ``PIN_PLAN``
+     - ``column/pins.tcl``
+     - the edges in ``flow/pins.tcl``
+   * - ``PDN_COLUMN``
+     - 1: M9 straps from the south edge to the north edge, each a whole pin
+     - M9 straps inside the core
+
+17.2 Outline
+------------
+
+The outline is the column's slot for one copy: 108.00 x 162.00 um, release
+1.5's 17,496 um2 turned on end, with release 1.0's margins (0.81 and 0.54
+um), so the core is 106.38 x 160.92 um of 1,970 sites by 596 rows.
+``flow/outline.py --die 108.00 162.00`` writes it from the level's
+synthesized netlist (6,647.7 um2 of scan-sized cells, 5,003.5 um2 of
+SRAMs, 68.06% of the core), and it is committed as ``column/outline.tcl``.
+The height is the column's pitch.
+
+17.3 Floorplan
+--------------
+
+The data flow runs from west to east. Ingest at the west edge writes the
+shadow half of all six banks. The active CQI bank feeds the lanes, the
+active throughput bank feeds the reciprocal, whose result goes to every
+lane, and the candidate lists feed the sequencer. The sequencer reads the
+active buffer-status bank on a UE's first grant and pops the
+retransmission queue, and the grant logic leaves at the east edge. No
+SRAM is written during assignment. ``column/macros.tcl`` places the SRAMs
+as listed below, each pair's pin edges facing its channel, each lower
+edge on a multiple of 2.16 um (rows and M4 pin tracks), with a 1.0 um
+halo and a 3.8 um pin strip in front of every pin edge as in releases
+1.3 to 1.6.
+
+.. list-table:: SRAM placement (lower left corner, um)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Place
+     - Reason
+   * - CQI pair, ``u_cqi_mem0`` and ``u_cqi_mem1``
+     - MY and R0
+     - (55.75, 75.60) and (90.47, 75.60)
+     - against the north edge at the east side, the eastern macro on the core edge, 18 um channel; meets the east edge only above the grant band
+   * - Throughput pair, ``u_thr_mem0`` and ``u_thr_mem1``
+     - MY and R0
+     - (13.23, 2.16) and (45.95, 2.16)
+     - west end of the south row, nearer the ingest logic, 16 um channel
+   * - Buffer-status pair, ``u_bsr_mem0`` and ``u_bsr_mem1``
+     - MY and R0
+     - (64.83, 2.16) and (89.19, 2.16)
+     - east end of the south row, back to back with the throughput pair 2.16 um apart, 16 um channel
+   * - Retransmission queue, ``u_rtx_mem``
+     - R0
+     - (64.83, 45.36)
+     - on the western buffer-status macro, halos touching, pins facing west toward the sequencer
+
+The south row spans 13.23 to 97.55 um, so its halos stay 12.2 um from the
+west edge and 9.5 um from the east edge. At 13.23 um no M9 strap lies
+over a pin edge of the row. The CQI channel keeps the 18 um of releases
+1.3 to 1.6, for the multiplexers of 256 read bits. The two south channels
+are 16 um, for 128 and 64 read bits, which leaves 6 um of cells between
+the pin strips. The cells are placed freely, as in releases 1.2 to 1.6.
+The lane tiles are expected beside and below the CQI pair, with the
+sequencer's ranking, the lane's rate read and the register read
+multiplexer among them.
+
+The rows left to the cells, less the pin strips, are given below by
+region (``scripts/floorplan_regions.py`` on the level's floorplan). The
+scan-sized cells take 6,647.7 um2 of the 9,898.5 um2 before taps, spare
+cells and repair buffers.
+
+.. list-table:: Rows by region
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Rows (um2)
+     - Share
+   * - West of the CQI pair, above the south row
+     - 0.81, 45.16 to 54.75, 161.46
+     - 6,263.3
+     - 63.3%
+   * - Below the CQI pair
+     - 54.75, 45.16 to 107.19, 74.60
+     - 1,394.1
+     - 14.1%
+   * - CQI channel
+     - 72.47, 74.60 to 90.47, 160.60
+     - 731.6
+     - 7.4%
+   * - West of the south row
+     - 0.81, 0.54 to 13.23, 45.16
+     - 508.4
+     - 5.1%
+   * - East of the south row
+     - 97.55, 0.54 to 107.19, 45.16
+     - 385.5
+     - 3.9%
+   * - Throughput channel
+     - 29.95, 1.16 to 45.95, 45.16
+     - 293.8
+     - 3.0%
+   * - Buffer-status channel
+     - 73.19, 1.16 to 89.19, 45.16
+     - 290.7
+     - 2.9%
+   * - Rows above the CQI pair and below the south row
+     -
+     - 31.0
+     - 0.3%
+
+``column/pins.tcl`` places the pins at the 0.48 um pitch of releases 1.3
+to 1.6, west and east on M4 and north and south on M5. The ring and
+strobe pins take the same order and the same x on the north and south
+edges, so each output lands on the input of the copy below. The band
+lengths run from the first pin's centre to the last one's, and the
+clearance is the distance from the band to the nearest SRAM halo.
+
+.. list-table:: Pin bands
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Band (um)
+     - Length
+     - Nearest halo
+     - Clearance
+   * - West
+     - ``ingest_*`` (131), ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
+     - y 48.83 to 113.15, ``core_clk`` at 80.99
+     - 64.32 um
+     - ``u_thr_mem0``
+     - 12.8 um
+   * - East
+     - ``grant_*`` (67), ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y 29.29 to 69.61
+     - 40.32 um
+     - ``u_cqi_mem1``, 5.0 um above the band
+     - 5.0 um
+   * - North
+     - ``strobe_in``, ``ring_in_valid``, ``ring_in_data[7:0]``
+     - x 4.38 to 8.70
+     - 4.32 um
+     - ``u_cqi_mem0``
+     - 46.0 um
+   * - South
+     - ``strobe_out``, ``ring_out_valid``, ``ring_out_data[7:0]``
+     - x 4.38 to 8.70
+     - 4.32 um
+     - ``u_thr_mem0``
+     - 3.7 um
+
+The floorplan is judged at placement and global route on overflow, on
+the ranking, the lane's rate read and the register read against release
+1.5's figures, on the port windows and on utilization against the 74% cap
+of release 1.3.
+
+17.4 Grid and supply
+--------------------
+
+The column is fed from above. The chip runs straps on Pad, the kit's top
+layer, east to west across the column, and joins each through V9 to every
+M9 strap of its net that it crosses. Each net has four Pad straps a copy,
+at a pitch of 40.5 um (a quarter of the column pitch, so they lie at the
+same y in every copy), 2.0 um wide, with VDD centred at 10.125 um plus
+multiples of 40.5 um and VSS 20.25 um above VDD. The LEF blocks M1 to
+M9 over the die and leaves Pad free.
+
+Inside the copy the grid is release 1.5's pattern. M9 straps 0.4 um wide
+run north to south at a pitch of 4.05 um, 26 of VDD and 27 of VSS, and
+reach the north and south edges, where they meet those of the copies
+above and below. Each strap is one pin from edge to edge. M8 straps cross
+them east to west, and the SRAM straps and the retransmission queue's
+M5 and M6 mesh are laid out for the new places. Between two feed points
+40.5 um apart each M9 strap carries about 5.7 uA/um, which drops about
+1.1 mV at its middle, against about 18 mV for a copy fed only at its
+north and south edges. The level's IR check is fed at the crossings
+alone (``[power] sources`` in the level's configuration).

@@ -3,7 +3,7 @@
 # outline.py
 # Die and core size from the scan-inserted netlist area
 # ----------------------------------------------------------------------------
-"""Usage: outline.py NETLIST OUTPUT.tcl [--utilization U --width-pitch P]
+"""Usage: outline.py NETLIST OUTPUT.tcl [--utilization U --width-pitch P | --die W H]
 
 Counts standard cells (with every flop at its scan twin's size) and macros
 against the core at 54% utilization, on a 3:2 outline, and writes the sizes
@@ -12,6 +12,9 @@ as Tcl variables.
 With --utilization and --width-pitch (the compact derivative), the die width
 is a whole number of strap pitches P, the die is 3:2, the margins are the
 same, and the smallest such outline whose utilization is at most U is taken.
+
+With --die (the column macro), the die is W x H um as given, with the same
+margins, and the utilization is only reported.
 """
 
 import argparse
@@ -54,9 +57,12 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--utilization", type=float)
     parser.add_argument("--width-pitch", type=float)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     arguments = parser.parse_args()
     if (arguments.utilization is None) != (arguments.width_pitch is None):
         netlist.fail("--utilization and --width-pitch go together")
+    if arguments.die and arguments.utilization is not None:
+        netlist.fail("--die takes no --utilization")
     netlist_path, output_path = arguments.netlist, arguments.output
 
     sizes = netlist.read_sizes(netlist.CELL_LEFS + netlist.MACRO_LEFS)
@@ -80,7 +86,15 @@ def main():
         cell_area += width * height
 
     rule = []
-    if arguments.utilization is None:
+    if arguments.die:
+        die_width, die_height = arguments.die
+        core_width = die_width - 2 * MARGIN_X
+        core_height = die_height - 2 * MARGIN_Y
+        sites, rows = core_width / SITE, core_height / ROW
+        if abs(sites - round(sites)) > 1e-6 or abs(rows - round(rows)) > 1e-6 or core_width <= 0 or core_height <= 0:
+            netlist.fail("a %.3f x %.3f um die leaves no core of whole sites and rows" % (die_width, die_height))
+        rule = ["# The given %.3f x %.3f um die, with the margins of release 1.0." % (die_width, die_height)]
+    elif arguments.utilization is None:
         core_area = (cell_area + macro_area) / UTILIZATION
         steps = round((core_area / (STEP_X * STEP_Y)) ** 0.5)
         core_width = steps * STEP_X

@@ -39,7 +39,15 @@ add_pdn_stripe -grid core -layer M8 -width 0.080 -spacing 5.590 -pitch 11.880 -o
 # one chip-wide pattern. The first strap's centre is 1.012 um from the die
 # edge, so the gap across a seam equals the spacing inside a copy and the
 # outermost straps stay inside the core.
-add_pdn_stripe -grid core -layer M9 -width 0.400 -spacing 1.625 -pitch  4.050 -offset 0.202
+# PDN_COLUMN (the column macro) runs the M9 straps to the die's north and
+# south edges instead, so that they meet those of the copies above and
+# below; the chip feeds them from its Pad straps across the column.
+set pdn_column [expr {[info exists ::env(PDN_COLUMN)] && $::env(PDN_COLUMN) ne "" && $::env(PDN_COLUMN)}]
+if {$pdn_column} {
+    add_pdn_stripe -grid core -layer M9 -width 0.400 -spacing 1.625 -pitch  4.050 -offset 0.202 -extend_to_boundary
+} else {
+    add_pdn_stripe -grid core -layer M9 -width 0.400 -spacing 1.625 -pitch  4.050 -offset 0.202
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -78,6 +86,32 @@ if {$sram_mesh} {
 }
 
 pdngen
+
+# With the straps run to the boundary, pdngen makes pins of their ends
+# alone. The chip drops its V9 cuts onto the straps between the ends, so
+# each strap's pin is widened to the whole strap.
+if {$pdn_column} {
+    set block [ord::get_db_block]
+    set m9    [[ord::get_db_tech] findLayer M9]
+    foreach net {VDD VSS} {
+        set bterm  [$block findBTerm $net]
+        set straps {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] eq $m9} {
+                    dict set straps [list [$box xMin] [$box xMax]] 1
+                }
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        foreach strap [lsort -integer -index 0 [dict keys $straps]] {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $m9 [lindex $strap 0] 0 [lindex $strap 1] [[$block getDieArea] yMax]
+            $bpin setPlacementStatus FIRM
+        }
+        puts "pdn: $net has [dict size $straps] M9 pins from the die's south edge to its north edge"
+    }
+}
 
 # Every rail, strap and SRAM pin must reach the M9 pins.
 check_power_grid -net VDD

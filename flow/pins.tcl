@@ -42,6 +42,14 @@ proc place_row {edge names start} {
     }
 }
 
+# PIN_PLAN names a level's own pin plan (the column macro's), which places
+# every port with place_row; it is unset for releases 1.0 to 1.6.
+set pin_plan [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : ""}]
+if {$pin_plan ne ""} {
+    puts "pins: edges from $pin_plan"
+    source $pin_plan
+} else {
+
 # ----------------------------------------------------------------------------
 # North: report ingest, clocks and resets
 # ----------------------------------------------------------------------------
@@ -76,6 +84,7 @@ set side_center [expr {($core_y0 + $band_y) / 2.0}]
 set side_start  [snap [expr {$side_center - ([llength $west] - 1) * $pin_pitch / 2.0}] $m4_offset]
 place_row west $west $side_start
 place_row east $east $side_start
+}
 
 # ----------------------------------------------------------------------------
 # Pin order
