@@ -173,15 +173,16 @@ pin-offset-check: $(FINAL_DEF)
 # checks and the whole sign-off run then all run, first on release 1.0,
 # then on the release 1.1 ECO database, on the release 1.2 speed grade, on
 # the release 1.3 compact derivative, on release 1.4, its metal-only
-# change, on release 1.5, the low-power macro, and last on release 1.6,
-# its 1105.92 MHz grade, and any of them fails the target. The
-# configurations name the files of build/flow, build/eco, build/fast,
-# build/compact, build/compact_eco, build/low_power and
-# build/low_power_fast, so no other FLOW_DIR is signed off.
+# change, on release 1.5, the low-power macro, on release 1.6, its
+# 1105.92 MHz grade, and last on release 1.7, the column macro, and any of
+# them fails the target. The configurations name the files of build/flow,
+# build/eco, build/fast, build/compact, build/compact_eco,
+# build/low_power, build/low_power_fast and build/column, so no other
+# FLOW_DIR is signed off.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(FINAL_GDS) $(LAYOUT_PNG) views eco-views fast-views fast-layout-picture compact-views compact-layout-picture \
          compact-eco-synth compact-eco-views compact-eco-layout-picture low-power-views low-power-layout-picture \
-         low-power-fast-views low-power-fast-layout-picture low-power-fast-sources
+         low-power-fast-views low-power-fast-layout-picture low-power-fast-sources column-views column-layout-picture
 	test "$(FLOW_DIR)" = build/flow || { echo "signoff: $(SIGNOFF) reads build/flow, not $(FLOW_DIR)"; exit 1; }
 	status=0; \
 	$(CLOCK_TREE_CHECK) || status=1; \
@@ -209,4 +210,6 @@ signoff: $(FINAL_GDS) $(LAYOUT_PNG) views eco-views fast-views fast-layout-pictu
 	$(MAKE) --no-print-directory low-power-fast-checks || status=1; \
 	$(MAKE) --no-print-directory low-power-fast-bench-sweep || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(LF_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory column-checks || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) $(COL_SIGNOFF) || status=1; \
 	exit $$status
