@@ -14,7 +14,8 @@ whose ``core_clk`` runs at 1105.92 MHz, release 1.3, the compact
 derivative of the same function at 983.04 MHz, release 1.4, release
 1.3 with the ``ALERT`` register made in metal alone, release 1.5,
 release 1.4's function at less than half its power, release 1.6, the
-1105.92 MHz grade of release 1.5, and release 1.0, which stays
+1105.92 MHz grade of release 1.5, release 1.7, release 1.5 for a chip
+that stacks the four copies in a column, and release 1.0, which stays
 buildable. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO on the
 routed release 1.0 macro, and keeps its outline, pins and supply straps.
 Release 1.2 implements release 1.1's logic again from synthesis to GDS
@@ -25,10 +26,12 @@ outline, with spare cells; it is not a drop-in, and the chip places the
 row again from its LEF. Release 1.4 is a drop-in for release 1.3 (section
 9), release 1.5 for release 1.4 at the chip's next base-layer
 tapeout (section 10), and release 1.6 for release 1.5 in the compact row
-of the 1105.92 MHz chip variant (section 11). The figures of release 1.0 come from run R10 of the run records,
+of the 1105.92 MHz chip variant (section 11). Release 1.7 is placed from
+its own LEF in a column (section 12). The figures of release 1.0 come from run R10 of the run records,
 those of release 1.1 from run R13, those of release 1.2 from run R15,
 those of release 1.3 from run R17, those of release 1.4 from run R19,
-those of release 1.5 from run R21 and those of release 1.6 from run R23.
+those of release 1.5 from run R21, those of release 1.6 from run R23 and
+those of release 1.7 from run R27.
 
 1 Placement and abutment
 ========================
@@ -927,3 +930,202 @@ The SRAM clock saving rests on the kit's SRAM model, as in release 1.5
 Release 1.6's spare-cell map (``views_1.6/spare_cells.csv``) has release
 1.3's 45 groups at the same places, and none of the 540 spare cells is
 taken.
+
+12 Release 1.7, the column macro
+================================
+
+Release 1.7 is release 1.5's function, clock gating and clock (983.04
+MHz) for a chip that stacks four copies in one column, with the L2
+cluster to the west and the downlink PHY control to the east. It was
+implemented again from synthesis to GDS in its own outline and pin plan,
+so it is not a drop-in for any earlier release, and the chip places the
+column from ``views_1.7/``. The interface, its registers, the ring's
+packets and the decision's cycle count (2,294 cycles) are release 1.5's.
+
+Placement
+---------
+
+The die is 108.00 x 162.00 um (17,496 um2). All four copies come from the
+one macro in orientation R0 and abut on their north and south edges with
+no channel, at a y pitch of 162.00 um, so the column is 108.00 x 648.00
+um. ``make column-array-check`` built such a column from the GDS and ran
+the kit's DRC deck over the three seams.
+
+The pins lie on the edges below, at a pitch of 0.48 um, with offsets from
+the die's lower-left corner. The order runs from south to north on the
+west and east edges and from west to east on the north and south edges.
+``views_1.7/pin_order.csv`` gives every pin's edge, layer and offset.
+
+.. list-table:: Pin bands of release 1.7 (um)
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Layer
+     - Band
+   * - West, facing the L2 cluster
+     - ``ingest_tdata[0:63]``, ``ingest_tvalid``, ``ingest_tlast``, ``core_rst_n``, ``core_clk``, ``ring_clk``, ``ring_rst_n``, ``ingest_tready``, ``ingest_tdata[64:127]`` (135)
+     - M4
+     - y = 48.828 to 113.148, ``core_clk`` at 80.988
+   * - East, facing PHY control
+     - ``scan_en``, ``test_mode``, ``scan_in[0:7]``, ``grant_tready``, ``grant_tvalid``, ``grant_tlast``, ``grant_tdata[0:63]``, ``scan_out[0:7]`` (85)
+     - M4
+     - y = 29.292 to 69.612
+   * - North, from the copy above
+     - ``strobe_in``, ``ring_in_valid``, ``ring_in_data[0:7]`` (10)
+     - M5
+     - x = 4.380 to 8.700
+   * - South, to the copy below
+     - ``strobe_out``, ``ring_out_valid``, ``ring_out_data[0:7]`` (10)
+     - M5
+     - x = 4.380 to 8.700, as on the north edge
+
+Each south output stands at its north input's x, so it lands on the
+input of the copy below at the shared edge. The chip drives the ring and
+the strobe into the northern copy and takes them back from the southern
+one. The ring addresses the copies by hop count, 0 for the northern copy
+to 3 for the southern one, and the strobe reaches each copy one
+``core_clk`` cycle after the copy above it, as in the row from west to
+east (section 5).
+
+Supply
+------
+
+The LEF blocks M1 to M9 over the die and leaves Pad free. The supply pins
+are the M9 straps, each a pin from the south edge to the north edge, so
+the straps of stacked copies meet at the seams. The chip feeds the column
+from above, with straps on Pad that run east to west across every copy
+and join each M9 strap of their net through V9 where they cross it. In a
+column the strap ends of the middle copies face other copies, so a feed
+at the column's ends alone would drop about 40% of the supply along the
+648 um straps.
+
+.. list-table:: Supply interface of release 1.7, centres from the die's lower-left corner (um)
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Direction
+     - Width
+     - Pitch
+     - Offsets
+     - Count
+   * - Pad (the chip's)
+     - ``VDD``
+     - horizontal
+     - 2.000
+     - 40.500
+     - y = 10.125, 50.625, 91.125, 131.625
+     - 4 a copy
+   * - Pad (the chip's)
+     - ``VSS``
+     - horizontal
+     - 2.000
+     - 40.500
+     - y = 30.375, 70.875, 111.375, 151.875
+     - 4 a copy
+   * - M9
+     - ``VDD``
+     - vertical
+     - 0.400
+     - 4.050
+     - x = 3.037
+     - 26
+   * - M9
+     - ``VSS``
+     - vertical
+     - 0.400
+     - 4.050
+     - x = 1.012
+     - 27
+   * - M8
+     - ``VDD``
+     - horizontal
+     - 0.080
+     - 11.880
+     - y = 8.505
+     - 13
+   * - M8
+     - ``VSS``
+     - horizontal
+     - 0.080
+     - 11.880
+     - y = 2.835
+     - 14
+
+The Pad pitch is a quarter of the column pitch, so the straps lie at the
+same y in every copy. Each copy draws 15.80 mW on the workload at TT, 22.6
+mA at 0.70 V, and a column of four 90.3 mA. The macro's share of the 2.5%
+from the bumps is 1.25% a rail. Fed at the 104 ``VDD`` and 108 ``VSS``
+crossings alone, its own drop is 0.46% (3.25 mV) on ``VDD`` and 0.43%
+(3.02 mV) on ``VSS``, which includes the drop along the M9 straps between
+the Pad straps. With every M9 strap held at the supply along its length,
+as for the row, it is 0.30% and 0.39%. The chip grid, from the bumps to
+the V9 cuts, may add at most 1.25% (8.75 mV) on each rail.
+
+Clocks and resets
+-----------------
+
+The clock tree is the macro's own, with release 1.5's 108 clock gates,
+and the chip balances its tree against the figures below from the timing
+models. ``core_clk`` enters at the middle of the west edge.
+
+.. list-table:: Clock insertion delay of release 1.7 in the timing models (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - TT min
+     - TT max
+     - FF min
+     - FF max
+   * - ``core_clk``
+     - 148.3
+     - 227.4
+     - 111.9
+     - 167.5
+     - 91.8
+     - 134.6
+   * - ``ring_clk``
+     - 62.3
+     - 67.3
+     - 49.4
+     - 53.3
+     - 41.7
+     - 45.0
+
+The resets are bounded as in section 4, to one ``core_clk`` period of
+1017.25 ps, on the level's layout. The views carry no arc on either pin.
+
+.. list-table:: Asynchronous reset pins of release 1.7
+   :header-rows: 1
+
+   * - Pin
+     - Arcs in the views
+     - Budget at SS
+     - Budget at TT
+     - Budget at FF
+     - Shortest pulse
+   * - ``core_rst_n``
+     - none
+     - 975.1 ps
+     - 988.3 ps
+     - 996.6 ps
+     - 100 ns
+   * - ``ring_rst_n``
+     - none
+     - 969.1 ps
+     - 985.5 ps
+     - 994.6 ps
+     - 100 ns
+
+Scan and spare cells
+--------------------
+
+Scan is release 1.5's: eight chains, the seven ``core_clk`` chains of
+1,479 and 1,480 flops and the ``ring_clk`` chain of 67, with every
+register that has a scan twin on a chain (10,422). The spare-cell map
+(``views_1.7/spare_cells.csv``) has 45 groups of release 1.3's mix on a
+grid over the standard-cell area, every point of the rows within 14.0 um
+of a group centre, and none of the 540 spare cells is taken.
