@@ -29,6 +29,8 @@ COL_VARS     = FLOW_DIR=$(COL_DIR) RTL_LIST=$(LP_SRC)/rtl/files.f \
                OUTLINE_FILE=$(COL_OUTLINE) LEVEL_INPUTS='$(COL_INPUTS)' \
                UTILIZATION_CAP=$(COMPACT_UTILIZATION_CAP) GRADE_ENV='$(COL_LEVEL_ENV)'
 COL_MAKE     = $(MAKE) --no-print-directory $(COL_VARS)
+
+include column/checks.mk
 COL_STAGES   = synth floorplan place cts groute route final gds eco check-placed
 
 .PHONY: $(addprefix column-,$(COL_STAGES))

@@ -4,7 +4,11 @@
 # ----------------------------------------------------------------------------
 # Included from the Makefile. ARRAY_SHIFT_UM and ARRAY_SHIFT_Y_UM move copy
 # ARRAY_SHIFT_COPY east and north, so that ARRAY_SHIFT_UM=0.054 gives a row
-# with one copy a placement site out.
+# with one copy a placement site out. ARRAY_COLUMN=1 stacks the copies north
+# to south instead (release 1.7), copy 0 to the north, with its own work
+# folder beside the row's. A window across the column's seam holds the SRAM
+# edges at the north and south of the die and takes the kit's deck about
+# five minutes on one thread, so the column's limit per window is 1200 s.
 
 ARRAY_DIR        ?= build/array
 ARRAY_FINAL      ?= build/flow/final
@@ -16,10 +20,12 @@ ARRAY_SHIFT_Y_UM ?= 0
 ARRAY_SHIFT_COPY ?= 1
 ARRAY_MARGIN_UM  ?= 4
 ARRAY_THREADS    ?= 4
-ARRAY_LIMIT      ?= 300
-ARRAY_WORK        = $(ARRAY_DIR)/shift_$(ARRAY_SHIFT_UM)_$(ARRAY_SHIFT_Y_UM)
+ARRAY_COLUMN     ?= 0
+ARRAY_LIMIT      ?= $(if $(filter 1,$(ARRAY_COLUMN)),1200,300)
+ARRAY_FORM        = $(if $(filter 1,$(ARRAY_COLUMN)),column_)
+ARRAY_WORK        = $(ARRAY_DIR)/$(ARRAY_FORM)shift_$(ARRAY_SHIFT_UM)_$(ARRAY_SHIFT_Y_UM)
 ARRAY_ROW         = --copies $(ARRAY_COPIES) --shift-copy $(ARRAY_SHIFT_COPY) \
-                    --shift-um $(ARRAY_SHIFT_UM) --shift-y-um $(ARRAY_SHIFT_Y_UM)
+                    --shift-um $(ARRAY_SHIFT_UM) --shift-y-um $(ARRAY_SHIFT_Y_UM)$(if $(ARRAY_FORM), --column)
 
 .PHONY: array-check
 

@@ -8,6 +8,7 @@
 Usage: array_check.py --gds FINAL.gds --def FINAL.def --deck DECK.lydrc
                       --work DIR [--copies 4] [--shift-um 0] [--shift-y-um 0]
                       [--shift-copy 1] [--margin-um 4] [--threads 4] [--limit 300]
+                      [--column]
 
 The copies are placed in orientation R0 at a pitch of the die width from
 the DEF. The shifts move one copy, to give a bad row. A window of the
@@ -16,6 +17,14 @@ are the same windows at the west and east edges of the single macro. A seam
 passes when the outlines of its two copies abut and every marker in its
 window is also found at the same rule and position, relative to its own
 copy's corner, in the windows of the single macro.
+
+With --column (release 1.7) the copies stand north to south at a pitch of
+the die height, copy 0 to the north, and the windows lie across the
+south-north seams over the full width, with the same windows at the south
+and north edges of the single macro. Markers north of a seam's middle are
+held to the single macro's south edge, those south of it to its north
+edge. A seam also fails when its copies stand apart in x, and the check
+fails when any two copies overlap.
 
 Exits 1 on a failing seam, and when an input is missing, a deck run fails
 or times out, or a report cannot be read. The summary is also written to
@@ -38,6 +47,7 @@ TOP_NAME = "enfield_dls"
 ARRAY_NAME = "enfield_dls_array"
 PIN_DATATYPES = (16, 251)
 HEIGHT_MARGIN_UM = 1.0
+SIDE_MARGIN_UM = 1.0
 LISTED_MARKERS = 10
 
 
@@ -175,6 +185,85 @@ def relative(markers, edge_x, base_y):
                                for rule, (x1, y1, x2, y2) in markers)
 
 
+def column_windows(options, macro, array, die, outlines, margin):
+    """South and north edges of the single macro and every seam, full width."""
+    side = int(round(SIDE_MARGIN_UM / macro.layout().dbu))
+    windows = [("single_south", macro, db.Box(die.left - side, die.bottom - margin,
+                                              die.right + side, die.bottom + margin)),
+               ("single_north", macro, db.Box(die.left - side, die.top - margin,
+                                              die.right + side, die.top + margin))]
+    seams = []
+    for number in range(1, options.copies):
+        north, south = outlines[number - 1], outlines[number]
+        seams.append((number, north, south))
+        windows.append(("seam%d" % number, array,
+                        db.Box(min(north.left, south.left) - side, south.top - margin,
+                               max(north.right, south.right) + side, north.bottom + margin)))
+    return windows, seams
+
+
+def column_verdict(results, seams, outlines, die, dbu, say):
+    """Seams of a column against the single macro's south and north edges."""
+    # Markers north of the seam's middle are held to the south edge of the
+    # single macro, those south of it to its north edge.
+    expected = (relative(results["single_south"], die.left, die.bottom)
+                + relative(results["single_north"], die.left, die.bottom))
+    say("%-5s %-9s %9s %8s %8s %6s %6s" % ("seam", "outline", "y um", "markers", "known", "new", "gone"))
+    failed, listed = [], []
+    for number, north, south in seams:
+        markers = results["seam%d" % number]
+        middle = (north.bottom + south.top) / 2.0
+        north_side = [marker for marker in markers if (marker[1][1] + marker[1][3]) / 2.0 >= middle]
+        south_side = [marker for marker in markers if (marker[1][1] + marker[1][3]) / 2.0 < middle]
+        found_north = relative(north_side, north.left, north.bottom)
+        found = found_north + relative(south_side, south.left, south.bottom)
+        new = found - expected
+        gone = expected - found
+        gap = north.bottom - south.top
+        step = south.left - north.left
+        outline = []
+        if gap != 0:
+            outline.append("gap %.3f" % (gap * dbu) if gap > 0 else "ovl %.3f" % (-gap * dbu))
+        if step != 0:
+            outline.append("dx %.3f" % (step * dbu))
+        total, unknown = sum(found.values()), sum(new.values())
+        say("%-5d %-9s %9.3f %8d %8d %6d %6d" % (number, ",".join(outline) or "abut", north.bottom * dbu,
+                                                total, total - unknown, unknown, sum(gone.values())))
+        if gap > 0:
+            failed.append("seam %d: the outlines leave a gap of %.3f um" % (number, gap * dbu))
+        elif gap < 0:
+            failed.append("seam %d: the outlines overlap by %.3f um" % (number, -gap * dbu))
+        if step != 0:
+            failed.append("seam %d: the south copy stands %.3f um off in x" % (number, step * dbu))
+        if not new:
+            continue
+        failed.append("seam %d: %d markers that the single macro's edges do not have" % (number, unknown))
+        rules = collections.Counter()
+        for key, count in sorted(new.items()):
+            rule, (x1, y1, x2, y2) = key
+            rules[rule] += count
+            x, y = (north.left, north.bottom) if key in found_north else (south.left, south.bottom)
+            listed.append("seam %d: %s at (%.4f, %.4f; %.4f, %.4f)%s"
+                          % (number, rule, (x1 + x) * dbu, (y1 + y) * dbu, (x2 + x) * dbu, (y2 + y) * dbu,
+                             " x%d" % count if count > 1 else ""))
+        say("  seam %d new by rule: %s" % (number, ", ".join("%s %d" % item for item in rules.most_common())))
+    for text in listed[:LISTED_MARKERS]:
+        say("  " + text)
+    if len(listed) > LISTED_MARKERS:
+        say("  and %d more" % (len(listed) - LISTED_MARKERS))
+
+    # Any two copies, not only neighbours
+    for first in range(len(outlines)):
+        for second in range(first + 1, len(outlines)):
+            common = outlines[first] & outlines[second]
+            if not common.empty() and common.width() > 0 and common.height() > 0:
+                failed.append("copies %d and %d from the north overlap by %.3f x %.3f um"
+                              % (first, second, common.width() * dbu, common.height() * dbu))
+    if failed:
+        raise CheckError("; ".join(failed))
+    say("array_check: no two of the %d copies overlap" % len(outlines))
+
+
 def main(arguments):
     parser = argparse.ArgumentParser(description="Kit DRC across the seams of abutted copies")
     parser.add_argument("--gds", required=True)
@@ -189,6 +278,7 @@ def main(arguments):
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--limit", type=int, default=300)
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--column", action="store_true")
     options = parser.parse_args(arguments)
     lines = []
 
@@ -202,7 +292,8 @@ def main(arguments):
             if not os.path.isfile(path):
                 raise CheckError("missing input %s" % path)
         if options.copies < 2 or not 0 <= options.shift_copy < options.copies:
-            raise CheckError("%d copies with copy %d shifted make no row" % (options.copies, options.shift_copy))
+            raise CheckError("%d copies with copy %d shifted make no %s"
+                             % (options.copies, options.shift_copy, "column" if options.column else "row"))
         os.makedirs(options.work, exist_ok=True)
         deck = runtime_deck(options.deck, options.work)
 
@@ -226,10 +317,14 @@ def main(arguments):
             raise CheckError("the shift is off the %g um grid" % dbu)
 
         # ------------------------------------------------------------------
-        # Row of copies
+        # Row or column of copies
         # ------------------------------------------------------------------
 
-        places = [db.Vector(index * width, 0) + (shift if index == options.shift_copy else db.Vector())
+        if options.column:
+            pitch = [db.Vector(0, (options.copies - 1 - index) * die.height()) for index in range(options.copies)]
+        else:
+            pitch = [db.Vector(index * width, 0) for index in range(options.copies)]
+        places = [pitch[index] + (shift if index == options.shift_copy else db.Vector())
                   for index in range(options.copies)]
         array = layout.create_cell(ARRAY_NAME)
         for place in places:
@@ -247,6 +342,8 @@ def main(arguments):
         # moved shows as a gap or an overlap at its seams.
         outlines = sorted((die.moved(instance.trans.disp) for instance in array.each_inst()),
                           key=lambda box: box.left)
+        if options.column:
+            outlines = sorted(outlines, key=lambda box: -box.bottom)
 
         # ------------------------------------------------------------------
         # Windows
@@ -257,18 +354,21 @@ def main(arguments):
             % (merged, " and ".join(str(datatype) for datatype in PIN_DATATYPES)))
 
         margin = int(round(options.margin_um / dbu))
-        height = int(round(HEIGHT_MARGIN_UM / dbu))
-        windows = [("single_west", macro, db.Box(die.left - margin, die.bottom - height,
-                                                 die.left + margin, die.top + height)),
-                   ("single_east", macro, db.Box(die.right - margin, die.bottom - height,
-                                                 die.right + margin, die.top + height))]
-        seams = []
-        for number in range(1, options.copies):
-            west, east = outlines[number - 1], outlines[number]
-            seams.append((number, west, east))
-            windows.append(("seam%d" % number, array,
-                            db.Box(west.right - margin, min(west.bottom, east.bottom) - height,
-                                   east.left + margin, max(west.top, east.top) + height)))
+        if options.column:
+            windows, seams = column_windows(options, macro, array, die, outlines, margin)
+        else:
+            height = int(round(HEIGHT_MARGIN_UM / dbu))
+            windows = [("single_west", macro, db.Box(die.left - margin, die.bottom - height,
+                                                     die.left + margin, die.top + height)),
+                       ("single_east", macro, db.Box(die.right - margin, die.bottom - height,
+                                                     die.right + margin, die.top + height))]
+            seams = []
+            for number in range(1, options.copies):
+                west, east = outlines[number - 1], outlines[number]
+                seams.append((number, west, east))
+                windows.append(("seam%d" % number, array,
+                                db.Box(west.right - margin, min(west.bottom, east.bottom) - height,
+                                       east.left + margin, max(west.top, east.top) + height)))
         jobs = [(name, write_window(layout, cell, box, name, options.work)) for name, cell, box in windows]
 
         # ------------------------------------------------------------------
@@ -297,55 +397,58 @@ def main(arguments):
         # Seams against the single macro's edges
         # ------------------------------------------------------------------
 
-        # Markers west of the seam's middle are held to the east edge of the
-        # single macro, those east of it to its west edge.
-        expected = (relative(results["single_east"], die.right, die.bottom)
-                    + relative(results["single_west"], die.left, die.bottom))
-        say("%-5s %-9s %9s %8s %8s %6s %6s" % ("seam", "outline", "x um", "markers", "known", "new", "gone"))
-        failed, listed = [], []
-        for number, west, east in seams:
-            markers = results["seam%d" % number]
-            middle = (west.right + east.left) / 2.0
-            west_side = [marker for marker in markers if (marker[1][0] + marker[1][2]) / 2.0 < middle]
-            east_side = [marker for marker in markers if (marker[1][0] + marker[1][2]) / 2.0 >= middle]
-            found_west = relative(west_side, west.right, west.bottom)
-            found = found_west + relative(east_side, east.left, east.bottom)
-            new = found - expected
-            gone = expected - found
-            gap = east.left - west.right
-            step = east.bottom - west.bottom
-            outline = []
-            if gap != 0:
-                outline.append("gap %.3f" % (gap * dbu) if gap > 0 else "ovl %.3f" % (-gap * dbu))
-            if step != 0:
-                outline.append("dy %.3f" % (step * dbu))
-            total, unknown = sum(found.values()), sum(new.values())
-            say("%-5d %-9s %9.3f %8d %8d %6d %6d" % (number, ",".join(outline) or "abut", west.right * dbu,
-                                                    total, total - unknown, unknown, sum(gone.values())))
-            if gap > 0:
-                failed.append("seam %d: the outlines leave a gap of %.3f um" % (number, gap * dbu))
-            elif gap < 0:
-                failed.append("seam %d: the outlines overlap by %.3f um" % (number, -gap * dbu))
-            if step != 0:
-                failed.append("seam %d: the east copy stands %.3f um off in y" % (number, step * dbu))
-            if not new:
-                continue
-            failed.append("seam %d: %d markers that the single macro's edges do not have" % (number, unknown))
-            rules = collections.Counter()
-            for key, count in sorted(new.items()):
-                rule, (x1, y1, x2, y2) = key
-                rules[rule] += count
-                x, y = (west.right, west.bottom) if key in found_west else (east.left, east.bottom)
-                listed.append("seam %d: %s at (%.4f, %.4f; %.4f, %.4f)%s"
-                              % (number, rule, (x1 + x) * dbu, (y1 + y) * dbu, (x2 + x) * dbu, (y2 + y) * dbu,
-                                 " x%d" % count if count > 1 else ""))
-            say("  seam %d new by rule: %s" % (number, ", ".join("%s %d" % item for item in rules.most_common())))
-        for text in listed[:LISTED_MARKERS]:
-            say("  " + text)
-        if len(listed) > LISTED_MARKERS:
-            say("  and %d more" % (len(listed) - LISTED_MARKERS))
-        if failed:
-            raise CheckError("; ".join(failed))
+        if options.column:
+            column_verdict(results, seams, outlines, die, dbu, say)
+        else:
+            # Markers west of the seam's middle are held to the east edge of
+            # the single macro, those east of it to its west edge.
+            expected = (relative(results["single_east"], die.right, die.bottom)
+                        + relative(results["single_west"], die.left, die.bottom))
+            say("%-5s %-9s %9s %8s %8s %6s %6s" % ("seam", "outline", "x um", "markers", "known", "new", "gone"))
+            failed, listed = [], []
+            for number, west, east in seams:
+                markers = results["seam%d" % number]
+                middle = (west.right + east.left) / 2.0
+                west_side = [marker for marker in markers if (marker[1][0] + marker[1][2]) / 2.0 < middle]
+                east_side = [marker for marker in markers if (marker[1][0] + marker[1][2]) / 2.0 >= middle]
+                found_west = relative(west_side, west.right, west.bottom)
+                found = found_west + relative(east_side, east.left, east.bottom)
+                new = found - expected
+                gone = expected - found
+                gap = east.left - west.right
+                step = east.bottom - west.bottom
+                outline = []
+                if gap != 0:
+                    outline.append("gap %.3f" % (gap * dbu) if gap > 0 else "ovl %.3f" % (-gap * dbu))
+                if step != 0:
+                    outline.append("dy %.3f" % (step * dbu))
+                total, unknown = sum(found.values()), sum(new.values())
+                say("%-5d %-9s %9.3f %8d %8d %6d %6d" % (number, ",".join(outline) or "abut", west.right * dbu,
+                                                        total, total - unknown, unknown, sum(gone.values())))
+                if gap > 0:
+                    failed.append("seam %d: the outlines leave a gap of %.3f um" % (number, gap * dbu))
+                elif gap < 0:
+                    failed.append("seam %d: the outlines overlap by %.3f um" % (number, -gap * dbu))
+                if step != 0:
+                    failed.append("seam %d: the east copy stands %.3f um off in y" % (number, step * dbu))
+                if not new:
+                    continue
+                failed.append("seam %d: %d markers that the single macro's edges do not have" % (number, unknown))
+                rules = collections.Counter()
+                for key, count in sorted(new.items()):
+                    rule, (x1, y1, x2, y2) = key
+                    rules[rule] += count
+                    x, y = (west.right, west.bottom) if key in found_west else (east.left, east.bottom)
+                    listed.append("seam %d: %s at (%.4f, %.4f; %.4f, %.4f)%s"
+                                  % (number, rule, (x1 + x) * dbu, (y1 + y) * dbu, (x2 + x) * dbu, (y2 + y) * dbu,
+                                     " x%d" % count if count > 1 else ""))
+                say("  seam %d new by rule: %s" % (number, ", ".join("%s %d" % item for item in rules.most_common())))
+            for text in listed[:LISTED_MARKERS]:
+                say("  " + text)
+            if len(listed) > LISTED_MARKERS:
+                say("  and %d more" % (len(listed) - LISTED_MARKERS))
+            if failed:
+                raise CheckError("; ".join(failed))
         say("array_check: PASS after %.0f s, %d seams with no marker beyond those of the single macro's edges"
             % (time.time() - start, len(seams)))
         status = 0

@@ -8,6 +8,7 @@
 Usage: check_floorplan.py --floorplan 1_floorplan.def --placed 2_place.def
                           [--limits signoff/enfield_dls.limits.toml]
                           [--outline OUTLINE.tcl] [--macro-script FILE] [--sram-mesh]
+                          [--queue-near UNIT UM] [--column]
 
 --outline holds the floorplan to the utilization that the outline script
 wrote there, in place of 54% (the compact derivative's). --macro-script
@@ -16,6 +17,36 @@ names the file that sets the SRAM halo (default flow/floorplan.tcl).
 halos, where the SRAM mesh lies. --queue-near UNIT UM holds the
 retransmission queue's centre to within UM of the mean place of UNIT's
 cells, in R0 or MY, in place of release 1.0's south middle.
+
+--column holds the column macro (release 1.7) in place of the row. The
+utilization, macro count, keep-outs, scan, layer and --queue-near checks
+are those of the row; the others become:
+
+  outline_column          die within the limits' die_width_um and
+                          die_height_um goals, die and core as --outline
+                          (required) gives them
+  orientation_MASTER      pin edges facing across a channel of 14 um or
+                          more; the CQI pair within 2.16 um of the core's
+                          north edge and east of its middle, the other two
+                          pairs within 2.16 um of its south edge
+  south_row               throughput and buffer-status pairs at one y, the
+                          throughput pair west, every halo inside the
+                          core's west and east edges
+  queue_on_buffer_status  the queue in R0, its halo touching that of the
+                          western buffer-status macro and over half of
+                          that macro's width (in place of the south middle)
+  pin_sides               ingest, clocks and resets west; grant, scan and
+                          test_mode east; ring and strobe inputs north and
+                          outputs south
+  pin_layers              west and east pins on M4, north and south on M5
+  band_EDGE               the edge's pins contiguous at the 0.48 um pitch
+                          (first centre to last), and the band, taken on
+                          the die edge, at a positive distance from every
+                          SRAM halo; the nearest is printed
+  north_south_offsets     each south output at the x of its north input
+  ring_band_clear         no SRAM halo within the x range of the ring and
+                          strobe band, north or south, over the whole
+                          height of the core
 
 Every check prints PASS or FAIL with its figure; the script exits 1 on any
 failure and on any input that is missing or cannot be read.
@@ -42,6 +73,14 @@ QUEUE = "fakeram7_64x28"
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 STACK_PAD_UM = 2.0
 MESH_LAYERS = {"M5", "M6"}
+
+COLUMN_PAIRS   = {"fakeram_256x128": "north", "fakeram_256x64": "south", "fakeram7_256x32": "south"}
+SOUTH_ROW      = ("fakeram_256x64", "fakeram7_256x32")
+COLUMN_LAYERS  = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
+MACRO_STEP_UM  = 2.16
+PIN_PITCH_UM   = 0.48
+SAME_UM        = 0.0005
+CLOCKS_RESETS  = ("core_clk", "ring_clk", "core_rst_n", "ring_rst_n")
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 LEFS = ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")]
@@ -237,6 +276,15 @@ def unit_centre(design, unit):
     return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)), len(points)
 
 
+def check_queue_near(design, queue, centre, queue_near):
+    unit, limit = queue_near
+    (unit_x, unit_y), count = unit_centre(design, unit)
+    distance = math.hypot(centre[0] - unit_x, centre[1] - unit_y)
+    report("retransmission_queue", distance <= limit and queue["orient"] in ("N", "FN"),
+           "centre (%.1f, %.1f), %s, %.1f um from the mean place of %d cells of %s (limit %.0f)" % (
+               centre[0], centre[1], queue["orient"], distance, count, unit, limit))
+
+
 def check_macros(design, masters, halo, queue_near=None):
     components = design["components"]
     macros = {name: item for name, item in components.items() if is_macro(item["master"], masters)}
@@ -264,12 +312,7 @@ def check_macros(design, masters, halo, queue_near=None):
         box = macro_box(queue[0], masters)
         centre = ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
         if queue_near:
-            unit, limit = queue_near
-            (unit_x, unit_y), count = unit_centre(design, unit)
-            distance = math.hypot(centre[0] - unit_x, centre[1] - unit_y)
-            report("retransmission_queue", distance <= limit and queue[0]["orient"] in ("N", "FN"),
-                   "centre (%.1f, %.1f), %s, %.1f um from the mean place of %d cells of %s (limit %.0f)" % (
-                       centre[0], centre[1], queue[0]["orient"], distance, count, unit, limit))
+            check_queue_near(design, queue[0], centre, queue_near)
         else:
             south_middle = abs(centre[0] - middle_x) < (x1 - x0) / 6.0 and centre[1] < (y0 + y1) / 2.0
             report("retransmission_queue", south_middle and queue[0]["orient"] == "N",
@@ -537,6 +580,228 @@ def check_layers(design, limits, mesh_boxes=None, halo=0.0):
 
 
 # ----------------------------------------------------------------------------
+# Column form: outline and SRAMs
+# ----------------------------------------------------------------------------
+
+def goal_range(limits, figure):
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == figure and "min" in goal and "max" in goal:
+            return float(goal["min"]), float(goal["max"])
+    raise InputError("the limits file has no %s goal with a min and a max" % figure)
+
+
+def check_outline_column(design, limits, outline):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    width_goal, height_goal = goal_range(limits, "die_width_um"), goal_range(limits, "die_height_um")
+    given = {name: float(flow_setting(outline, r"^set %s\s+([\d.]+)" % name)[0])
+             for name in ("die_width", "die_height", "core_width", "core_height")}
+    x0, y0, x1, y1 = core_box(design)
+    within = width_goal[0] <= width <= width_goal[1] and height_goal[0] <= height <= height_goal[1]
+    as_given = all(abs(value - given[name]) <= SAME_UM for name, value in
+                   (("die_width", width), ("die_height", height), ("core_width", x1 - x0), ("core_height", y1 - y0)))
+    report("outline_column", within and as_given,
+           "die %.3f x %.3f um (goals %.2f to %.2f by %.2f to %.2f), core %.3f x %.3f um (%s: %.3f x %.3f)" % (
+               width, height, width_goal[0], width_goal[1], height_goal[0], height_goal[1], x1 - x0, y1 - y0,
+               outline, given["core_width"], given["core_height"]))
+
+
+def short_name(instance):
+    return instance.replace("\\", "").split(".")[0]
+
+
+def pair_boxes(macros, masters, master):
+    """The pair of one master, west first, as (name, component, box)."""
+    pair = sorted((name for name, item in macros.items() if item["master"] == master),
+                  key=lambda name: macros[name]["x"])
+    return [(name, macros[name], macro_box(macros[name], masters)) for name in pair]
+
+
+def check_macros_column(design, masters, halo, queue_near=None):
+    components = design["components"]
+    macros = {name: item for name, item in components.items() if is_macro(item["master"], masters)}
+    if len(macros) != 7:
+        report("macro_count", False, "%d SRAMs, expected 7" % len(macros))
+        return macros
+    x0, y0, x1, y1 = core_box(design)
+    middle_x = (x0 + x1) / 2.0
+    die = design["die"]
+
+    # Pairs
+    pairs = {}
+    for master, side in sorted(COLUMN_PAIRS.items()):
+        pair = pair_boxes(macros, masters, master)
+        if len(pair) != 2:
+            report("orientation_" + master, False, "%d instances" % len(pair))
+            continue
+        pairs[master] = pair
+        (west_name, west, west_box), (east_name, east, east_box) = pair
+        facing = west["orient"] == "FN" and east["orient"] == "N"
+        channel = pin_edge(east, east_box) - pin_edge(west, west_box) if facing else 0.0
+        if side == "north":
+            reach = y1 - max(west_box[3], east_box[3])
+            on_side = -1e-6 <= reach <= MACRO_STEP_UM + 1e-6 and west_box[0] > middle_x
+            where = "%.2f um below the core's north edge, west edge %.2f east of the middle %.2f" % (
+                reach, west_box[0], middle_x)
+        else:
+            reach = min(west_box[1], east_box[1]) - y0
+            on_side = -1e-6 <= reach <= MACRO_STEP_UM + 1e-6
+            where = "%.2f um above the core's south edge" % reach
+        report("orientation_" + master, facing and channel >= MIN_CHANNEL_UM and on_side,
+               "%s %s / %s %s, pin edges %.2f um apart, %s" % (
+                   west_name, west["orient"], east_name, east["orient"], channel, where))
+
+    # South row
+    if all(master in pairs for master in SOUTH_ROW):
+        row = [box for master in SOUTH_ROW for _, _, box in pairs[master]]
+        throughput, status = pairs[SOUTH_ROW[0]], pairs[SOUTH_ROW[1]]
+        one_y = max(box[1] for box in row) - min(box[1] for box in row) <= 1e-6
+        in_order = throughput[1][2][2] < status[0][2][0]
+        west_end, east_end = min(box[0] for box in row) - halo, max(box[2] for box in row) + halo
+        off_edges = west_end > x0 + 1e-6 and east_end < x1 - 1e-6
+        report("south_row", one_y and in_order and off_edges,
+               "throughput %.2f to %.2f, buffer-status %.2f to %.2f um, lower edges %s, "
+               "halos %.2f um from the west edge and %.2f um from the east edge" % (
+                   throughput[0][2][0], throughput[1][2][2], status[0][2][0], status[1][2][2],
+                   "at %.2f" % row[0][1] if one_y else "uneven", west_end - die[0], die[2] - east_end))
+    else:
+        report("south_row", False, "no throughput or buffer-status pair")
+
+    # Retransmission queue
+    queue = [item for item in macros.values() if item["master"] == QUEUE]
+    if len(queue) != 1:
+        report("queue_on_buffer_status", False, "%d instances of %s" % (len(queue), QUEUE))
+        return macros
+    box = macro_box(queue[0], masters)
+    if queue_near:
+        check_queue_near(design, queue[0], ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0), queue_near)
+    if SOUTH_ROW[1] not in pairs:
+        report("queue_on_buffer_status", False, "no buffer-status pair")
+        return macros
+    base_name, _, base = pairs[SOUTH_ROW[1]][0]
+    gap = box[1] - base[3]
+    over = min(box[2], base[2]) - max(box[0], base[0])
+    report("queue_on_buffer_status", queue[0]["orient"] == "N" and -1e-6 <= gap <= 2 * halo + 1e-6
+           and over >= (base[2] - base[0]) / 2.0,
+           "%s at (%.2f, %.2f), %.2f um above %s, over %.2f of its %.2f um" % (
+               queue[0]["orient"], box[0], box[1], gap, short_name(base_name), over, base[2] - base[0]))
+    return macros
+
+
+# ----------------------------------------------------------------------------
+# Column form: pins
+# ----------------------------------------------------------------------------
+
+def column_edge(name):
+    if name.startswith("ingest_") or name in CLOCKS_RESETS:
+        return "west"
+    if name.startswith(("grant_", "scan_")) or name == "test_mode":
+        return "east"
+    if name == "strobe_in" or name.startswith("ring_in_"):
+        return "north"
+    if name == "strobe_out" or name.startswith("ring_out_"):
+        return "south"
+    return None
+
+
+def along(edge, pin):
+    return pin["y"] if edge in ("west", "east") else pin["x"]
+
+
+def band_segment(edge, low, high, die):
+    """The band on the die edge as a degenerate box."""
+    if edge in ("west", "east"):
+        x = die[0] if edge == "west" else die[2]
+        return (x, low, x, high)
+    y = die[1] if edge == "south" else die[3]
+    return (low, y, high, y)
+
+
+def box_distance(first, second):
+    dx = max(0.0, second[0] - first[2], first[0] - second[2])
+    dy = max(0.0, second[1] - first[3], first[1] - second[3])
+    return math.hypot(dx, dy)
+
+
+def halo_boxes(macros, masters, halo):
+    boxes = {}
+    for name, item in macros.items():
+        x0, y0, x1, y1 = macro_box(item, masters)
+        boxes[short_name(name)] = (x0 - halo, y0 - halo, x1 + halo, y1 + halo)
+    return boxes
+
+
+def check_pins_column(design, masters, macros, halo):
+    die = design["die"]
+    signals = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    wrong, layers, edges = [], [], defaultdict(dict)
+    for name, pin in sorted(signals.items()):
+        if pin["x"] is None:
+            wrong.append("%s unplaced" % name)
+            continue
+        want, found = column_edge(name), edge_of(pin, die)
+        if want is None or want != found:
+            wrong.append("%s on %s" % (name, found))
+        if found in COLUMN_LAYERS:
+            edges[found][name] = pin
+            if pin["layer"] != COLUMN_LAYERS[found]:
+                layers.append("%s %s on the %s edge" % (name, pin["layer"], found))
+    counts = ", ".join("%s %d" % (edge, len(edges[edge])) for edge in COLUMN_LAYERS)
+    report("pin_sides", not wrong and len(signals) > 0,
+           "%d signal pins, %s%s" % (len(signals), counts, (": " + ", ".join(wrong[:6])) if wrong else ""))
+    report("pin_layers", not layers, "west and east on %s, north and south on %s%s" % (
+        COLUMN_LAYERS["west"], COLUMN_LAYERS["north"], (": " + ", ".join(layers[:6])) if layers else ""))
+
+    # Bands
+    halos = halo_boxes(macros, masters, halo)
+    for edge in COLUMN_LAYERS:
+        places = sorted(along(edge, pin) for pin in edges[edge].values())
+        if not places or not halos:
+            report("band_" + edge, False, "no pins on the edge" if not places else "no SRAM halos")
+            continue
+        low, high = places[0], places[-1]
+        expected = (len(places) - 1) * PIN_PITCH_UM
+        contiguous = abs(high - low - expected) <= SAME_UM and len(set(places)) == len(places)
+        segment = band_segment(edge, low, high, die)
+        nearest = min(halos, key=lambda name: box_distance(segment, halos[name]))
+        clearance = box_distance(segment, halos[nearest])
+        report("band_" + edge, contiguous and clearance > 1e-6,
+               "%d pins, %s %.2f to %.2f, %.2f um long (%.2f at the %.2f um pitch), nearest halo %s %.2f um away" % (
+                   len(places), "y" if edge in ("west", "east") else "x", low, high, high - low, expected,
+                   PIN_PITCH_UM, nearest, clearance))
+
+    # Ring and strobe
+    pairs = [("strobe_in", "strobe_out"), ("ring_in_valid", "ring_out_valid")]
+    pairs += [("ring_in_data[%d]" % bit, "ring_out_data[%d]" % bit) for bit in range(8)]
+    offsets = []
+    for north, south in pairs:
+        if north not in signals or south not in signals or signals[north]["x"] is None or signals[south]["x"] is None:
+            offsets.append("%s/%s missing" % (north, south))
+        elif abs(signals[north]["x"] - signals[south]["x"]) > 1e-6:
+            offsets.append("%s %.3f / %s %.3f" % (north, signals[north]["x"], south, signals[south]["x"]))
+    report("north_south_offsets", not offsets, "%d pairs%s" % (
+        len(pairs), (": " + ", ".join(offsets)) if offsets else ""))
+
+    lanes, blocked = [], []
+    for index, edge in ((0, "north"), (1, "south")):
+        places = {pair[index]: signals[pair[index]]["x"] for pair in pairs
+                  if pair[index] in signals and signals[pair[index]]["x"] is not None}
+        if not places:
+            blocked.append("no %s ring pins" % edge)
+            continue
+        low, high = min(places.values()), max(places.values())
+        lanes.append("%s x %.2f to %.2f" % (edge, low, high))
+        inside = [name for name, box in sorted(halos.items()) if box[0] <= high and box[2] >= low]
+        if inside:
+            over = ["%s at x %.2f under %s" % (pin, x, name) for pin, x in sorted(places.items())
+                    for name, box in sorted(halos.items()) if box[0] <= x <= box[2]]
+            blocked.append("%s band under %s%s" % (edge, ", ".join(inside), (" (%s)" % ", ".join(over)) if over else ""))
+    report("ring_band_clear", not blocked, "ring and strobe pins, %s, %s" % (
+        " and ".join(lanes), ("within SRAM halos in x: " + "; ".join(blocked)) if blocked
+        else "clear of every SRAM halo's x range"))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -549,8 +814,11 @@ def main():
     parser.add_argument("--macro-script", default="flow/floorplan.tcl")
     parser.add_argument("--sram-mesh", action="store_true")
     parser.add_argument("--queue-near", nargs=2, metavar=("UNIT", "UM"))
+    parser.add_argument("--column", action="store_true")
     arguments = parser.parse_args()
     try:
+        if arguments.column and not arguments.outline:
+            raise InputError("the column form takes its die and core from --outline, which is not given")
         limits = tomllib.loads(read_text(arguments.limits))
         masters = read_lef([os.path.join(PLATFORM, name) for name in LEFS])
         halo = float(flow_setting(arguments.macro_script, r"^set halo\s+([\d.]+)")[0])
@@ -562,11 +830,17 @@ def main():
 
         print("floorplan %s, placed %s" % (arguments.floorplan, arguments.placed))
         check_utilization(floorplan, masters, target)
-        check_outline(placed)
         queue_near = (arguments.queue_near[0], float(arguments.queue_near[1])) if arguments.queue_near else None
-        macros = check_macros(placed, masters, halo, queue_near)
-        check_keepouts(placed, masters, macros, halo)
-        check_pins(placed, masters, macros)
+        if arguments.column:
+            check_outline_column(placed, limits, arguments.outline)
+            macros = check_macros_column(placed, masters, halo, queue_near)
+            check_keepouts(placed, masters, macros, halo)
+            check_pins_column(placed, masters, macros, halo)
+        else:
+            check_outline(placed)
+            macros = check_macros(placed, masters, halo, queue_near)
+            check_keepouts(placed, masters, macros, halo)
+            check_pins(placed, masters, macros)
         check_scan(placed, masters)
         mesh_boxes = [macro_box(item, masters) for item in macros.values()] if arguments.sram_mesh else None
         check_layers(placed, limits, mesh_boxes, halo)
