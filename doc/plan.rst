@@ -2282,7 +2282,7 @@ clearance is the distance from the band to the nearest SRAM halo.
      - x 4.38 to 8.70
      - 4.32 um
      - ``u_cqi_mem0``
-     - 46.0 um
+     - 46.1 um
    * - South
      - ``strobe_out``, ``ring_out_valid``, ``ring_out_data[7:0]``
      - x 4.38 to 8.70
@@ -2316,3 +2316,112 @@ M5 and M6 mesh are laid out for the new places. Between two feed points
 1.1 mV at its middle, against about 18 mV for a copy fed only at its
 north and south edges. The level's IR check is fed at the crossings
 alone (``[power] sources`` in the level's configuration).
+
+17.5 The floorplan at placement and global route
+------------------------------------------------
+
+The first placement of the floorplan above met every path class, and its
+global route left no edge short of tracks, so the arrangement was kept
+and no second layout was made. The table gives the worst setup slack at
+SS of the three classes that the arrangement puts at risk, against
+release 1.5's at the same stages (``make column-classes
+column-reference-classes``), the last row with sign-off's extraction.
+
+.. list-table:: Path classes of release 1.7 against release 1.5 (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Ranking, 1.5 and 1.7
+     - Rate read, 1.5 and 1.7
+     - Register read, 1.5 and 1.7
+   * - Placement
+     - +119.7, +71.6
+     - +358.4, +283.1
+     - +118.9, +122.3
+   * - Clock tree
+     - +31.8, +66.8
+     - +335.9, +283.7
+     - +118.2, +119.0
+   * - Global route
+     - +72.7, +54.9
+     - +338.5, +285.3
+     - +127.8, +119.2
+   * - Routed, sign-off extraction
+     - +82.0, +67.8
+     - +349.1, +281.6
+     - +141.3, +135.2
+
+The three classes stay among the lane tiles, whose cells' mean place in
+the routed layout is (31.7, 101.1) um, west of the CQI pair. The
+ranking's ``compare_metric`` and ``ahead`` registers lie at (28.6, 80.4)
+and (46.5, 65.4) um, the rate read's ``first_rate`` at (40.5, 146.4) um
+and the register read's ``core_rdata`` at (43.9, 121.9) um (means of
+their cells). The ranking loses 14 ps at sign-off against the row, where
+its two register groups lie 14 um apart against 23 um here, and the rate
+read 68 ps of its large margin. The register read keeps its slack.
+
+Global route ended with 3 gcell edges over the capacity left after the
+15% held back on M5 to M7, each with free tracks, and none short of
+tracks. The tightest place is at (33.1, 62.7) um, 84% of what detailed
+routing can fill, above the mouth of the throughput channel, where the
+west-to-east traffic between the lanes and the sequencer passes on M6.
+The router then finished with no violation. The port registers lie
+within 19.4 ps of their mean clock arrival at SS, against 50.9 ps, and
+the routed utilization is 72.6% against the 74% cap.
+
+17.6 Figures
+------------
+
+Release 1.7 met every target on its first layout, with no SLVT cell and
+no useful skew, so no lever of releases 1.5 and 1.6 was needed. The table
+gives its figures beside release 1.5's. The power by part is in the run
+record R27.
+
+.. list-table:: Release 1.7 against release 1.5
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (R21)
+     - Release 1.7 (R27)
+   * - Outline
+     - 162.00 x 108.00 um
+     - 108.00 x 162.00 um
+   * - Setup at SS, 5% OCV
+     - +71.4 ps, TNS 0
+     - +57.1 ps, TNS 0
+   * - Hold at SS and FF
+     - +38.4 and +12.8 ps
+     - +39.5 and +11.4 ps
+   * - Shift mode, setup and hold at SS
+     - +3.35 ns and +38.4 ps
+     - +3.46 ns and +39.5 ps
+   * - SLVT share
+     - 0
+     - 0
+   * - ``core_clk`` insertion and skew at SS, all sinks
+     - 247.0 and 42.9 ps
+     - 251.5 and 64.7 ps
+   * - Clock slew at TT
+     - 28.6 ps
+     - 28.3 ps
+   * - Power on the workload at TT
+     - 16.08 mW
+     - 15.80 mW
+   * - Static IR drop, feed at the Pad crossings
+     - not fed so (the row joins the strap ends)
+     - 0.46% (3.25 mV) on ``VDD``, 0.43% on ``VSS``
+   * - Static IR drop, every M9 pin at the supply
+     - 0.52% (3.6 mV)
+     - 0.30% (2.08 mV) on ``VDD``, 0.39% on ``VSS``
+   * - Placed cells, cell area
+     - 44,275, 7,333.0 um2
+     - 44,689, 7,325.4 um2
+   * - Repair and hold buffers
+     - 6,579
+     - 6,988
+   * - Utilization
+     - 72.4%
+     - 72.6%
+   * - Wire length
+     - 263,217 um
+     - 280,722 um
