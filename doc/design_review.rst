@@ -753,3 +753,91 @@ copy of release 1.5's bench for release 1.6 alone.
        1017.25 ps, at 1017.25, 904.22, 850 and 1100 ps; the two
        capture-cycle copies run at every sweep point.
      - The faulty-copy table of ``make low-power-fast-bench-sweep`` (R25)
+
+11 Release 1.7 findings
+=======================
+
+The findings below were raised against the column macro (plan, section
+17) before it was built, from the plan with its sections 5, 6, 8, 13 and
+15, the level's limits, the sign-off command's help, the SRAM macros'
+LEF, and the released project with its flow scripts, integration notes
+and run records. Each has its fix and the check or run that covers it.
+
+.. list-table:: Release 1.7 findings
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-01
+     - The row's chip joins its grid to the M9 straps at their north and
+       south ends. In a column the strap ends of the two middle copies
+       face other copies, and a column fed at its ends alone would drop
+       about 41% of 0.7 V along 648 um of 0.4 um straps. Sign-off's
+       default feed holds every M9 pin at the supply and would not show
+       the drop along the straps.
+     - high
+     - The chip's Pad straps cross the column at 40.5 um, four of each
+       net a copy, and join each M9 strap of their net through V9. The M9
+       straps run to the die's north and south edges, each a pin along
+       its whole length, and the LEF leaves Pad free. The level's ``ir``
+       check is fed at the 212 crossings (``[power] sources``), and the
+       integration notes give the Pad straps as the supply interface.
+     - The level's ``ir`` check: 0.46% on ``VDD`` and 0.43% on ``VSS``
+       at the crossings, 0.30% and 0.39% with the default feed; ``make
+       column-feeds`` against the routed DEF, seen to fail on a missing
+       point; the column four-copy check, 53 of 53 M9 straps meeting at
+       each of the 3 seams (R27)
+   * - CR-02
+     - At the 0.48 um pitch the west pins need about 65 um and the east
+       pins about 41 um. With the CQI pair against the north edge and the
+       south row across the core's width, about 29 um would be left
+       between them, ``core_clk`` would land beside the CQI pair, and
+       pins beside a macro send their bus over it.
+     - high
+     - The CQI pair stands at the north edge's east side, the south row
+       is kept 12.2 um off the west edge and 9.5 um off the east edge,
+       the ring and strobe band lies in the row's western gap and at the
+       same x on the north edge, the west edge is free for ingest, clocks
+       and resets, and the grant and test pins take the east edge below
+       the CQI pair.
+     - The column floorplan check: bands of 64.32, 40.32, 4.32 and 4.32
+       um at 12.77, 4.99, 46.07 and 3.72 um from the nearest halo, the
+       ring and strobe band clear of every halo's x range; global route
+       of the first placement with no edge short of tracks, its tightest
+       area at (33.1, 62.7) um, away from the pin edges (R27)
+   * - CR-03
+     - The locked limits bounded only the die area, which release 1.5's
+       landscape outline meets. The project's floorplan, pin-offset and
+       four-copy checks are written for the row, so a correct column
+       fails them and a misplaced north or south pin passes.
+     - medium
+     - Goals ``die_width_um`` and ``die_height_um`` in the locked limits.
+       Column forms of the three checks under the level's options
+       (``--column``, ``ARRAY_COLUMN=1``); releases 1.0 to 1.6 keep the
+       row forms, whose output on every earlier level is unchanged.
+     - ``signoff validate`` on the level's configuration; the goals in
+       sign-off (108 and 162 um); ``make column-checks-fail``: the
+       floorplan check fails on a ring pin over ``u_cqi_mem0``, the
+       pin-offset check and the pin landing on a south pin 0.48 um off,
+       the four-copy check on a copy one site east and one row north
+       (R27)
+   * - CR-04
+     - Placed beside the buffer-status pair in the south, the sequencer's
+       ranking, the lane's rate read and the register read multiplexer
+       would lose what R08 measured, and the register read would fall to
+       about -42 ps. By the data flow only ingest writes the shadow bank,
+       the sequencer reads the active bank on a UE's first grant, and no
+       SRAM is written during assignment.
+     - medium
+     - The data flow is stated from the plan's section 6, and the cells
+       are placed freely, with the three classes expected among the lane
+       tiles.
+     - The class table at placement, global route and sign-off
+       extraction against release 1.5's: ranking +71.6, +54.9 and +67.8
+       ps, rate read +283.1, +285.3 and +281.6 ps, register read +122.3,
+       +119.2 and +135.2 ps, each register group within the lane tiles
+       (R27)
