@@ -153,6 +153,19 @@ step low-power-fast-placed make low-power-fast-check-placed THREADS="$threads"
 step low-power-fast-floorplan make low-power-fast-check-floorplan THREADS="$threads"
 step low-power-fast-equivalence make low-power-fast-equivalence THREADS="$threads"
 
+# Release 1.7, the column macro: lock, design and bench of its
+# configuration (release 1.6's bench at 1017.25 ps), its flow through
+# global placement with the placed-design, floorplan (column form) and
+# spare-cell checks, --early on its placed DEF (beside the steps below)
+# and the placed netlist against release 1.5's RTL
+step column-function signoff run signoff/enfield_dls_column.toml --only lock,design,bench \
+    --out build/signoff-ci-column
+step column-place make column-place THREADS="$threads"
+step_bg column-early make column-early THREADS="$threads"
+step column-placed make column-check-placed THREADS="$threads"
+step column-floorplan make column-check-floorplan THREADS="$threads"
+step column-equivalence make column-equivalence THREADS="$threads"
+
 # Equivalence, scan shift and four-state reset
 step equivalence make equivalence THREADS="$threads"
 step scan make scan-check THREADS="$threads"
