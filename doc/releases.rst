@@ -10,19 +10,20 @@ Enfield-DLS releases
 
 Enfield-DLS is the downlink MAC scheduler macro of a small-cell baseband
 chip, hardened in ASAP7 as ``enfield_dls`` with nine metric lanes and
-seven SRAM macros. Seven releases implement its function. Release 1.0 is
+seven SRAM macros. Eight releases implement its function. Release 1.0 is
 the released RTL. Release 1.1 adds the ``AVG_SHIFT`` register by an ECO
 on release 1.0's layout, and release 1.2 is the speed grade of release
 1.1 at 1105.92 MHz. Release 1.3 is the compact derivative of release 1.1,
 and release 1.4 adds the ``ALERT`` register to it in metal alone. Release
 1.5 is release 1.4's function with the clocks of idle SRAMs and idle
-registers stopped, and release 1.6 is release 1.5 at 1105.92 MHz. This
+registers stopped, release 1.6 is release 1.5 at 1105.92 MHz, and
+release 1.7 is release 1.5 for a column of four copies. This
 datasheet gives for each release its commit, its
 sign-off, how it is built and its targets, each with the figure that a
-run of the run records measured. The layouts of releases 1.2 to 1.6
+run of the run records measured. The layouts of releases 1.2 to 1.7
 are pictured in ``runs/r15_layout.png``, ``runs/r17_layout.png``,
-``runs/r19_layout.png``, ``runs/r21_layout.png`` and
-``runs/r23_layout.png``.
+``runs/r19_layout.png``, ``runs/r21_layout.png``,
+``runs/r23_layout.png`` and ``runs/r27_layout.png``.
 
 1 Release 1.0
 =============
@@ -788,3 +789,126 @@ layout.
      - within 10 ps; arrayable; 12 four-state runs at 904.22 ps
      - 2,808 figures within 10 ps; 3 seams clean; 12 pass
      - R23 own check
+
+8 Release 1.7, the column macro
+===============================
+
+Release 1.7 is release 1.5's function, clock gating and clock (983.04
+MHz), implemented again from synthesis to GDS in a 108.00 x 162.00 um
+outline for a chip that stacks four copies in one column, with the L2
+cluster to the west and the downlink PHY control to the east (plan,
+section 17). Ingest, clocks and resets enter on the west edge, grant and
+test leave on the east edge, and the ring and the strobe enter on the
+north edge and leave on the south edge at the same x. It is not a
+drop-in for any earlier release. The chip feeds it from Pad straps
+across the column, joined to its M9 straps through V9 (integration
+notes, section 12). The RTL is release 1.5's and the bench release
+1.6's. The level is ``enfield_dls_column`` in ``column/``, with release
+1.5's settings and its own outline, SRAM placement, pin plan and grid.
+Its views are in ``views_1.7/``, and ``runs/r27_column.rst`` has the run.
+
+Release 1.7 met every target on its first layout, built from the
+floorplan files of commit ca88556, and ``signoff run
+signoff/enfield_dls_column.toml`` ends in **SIGNOFF PASS** on it (R27).
+The table gives its targets and figures.
+
+.. list-table:: Targets and figures of release 1.7
+   :header-rows: 1
+   :widths: 18 27 40 15
+
+   * - Target
+     - Specification
+     - Release 1.7
+     - Run
+   * - Clock
+     - 983.04 MHz (1017.25 ps)
+     - setup slack +57.1 ps at SS with 5% OCV and the clock-gating checks, TNS 0
+     - R27
+   * - Hold
+     - SS and FF
+     - +39.5 ps at SS, +11.4 ps at FF
+     - R27
+   * - Shift mode
+     - 100 MHz
+     - setup +3.46 ns, hold +39.5 ps at SS
+     - R27
+   * - Power on the workload at TT
+     - at most 18.0 mW
+     - 15.80 mW (release 1.5: 16.08 mW)
+     - R27
+   * - Outline
+     - 108.00 x 162.00 um, 17,496 um2
+     - 108.00 x 162.00 um, 17,496 um2
+     - R27
+   * - Pin bands
+     - every band free of SRAM halos; ring and strobe at the same x north and south, clear of the SRAMs
+     - west 64.32, east 40.32, north and south 4.32 um long, 12.77, 4.99, 46.07 and 3.72 um from the nearest halo
+     - R27 own check
+   * - Path classes
+     - ranking, rate read and register read against release 1.5's
+     - +67.8, +281.6 and +135.2 ps with sign-off's extraction (release 1.5: +82.0, +349.1 and +141.3 ps)
+     - R27 own check
+   * - SLVT share
+     - at most 28%
+     - 0
+     - R27 own check
+   * - Port registers
+     - within 5% of the period of their mean arrival (50.9 ps)
+     - within 19.4 ps at SS
+     - R27
+   * - core_clk insertion and skew at SS
+     - at most 350 and 80 ps, all sinks
+     - 251.5 and 64.7 ps over 10,364 sinks
+     - R27 own check
+   * - Clock slew at TT
+     - at most 60 ps
+     - 28.3 ps
+     - R27
+   * - Static IR drop of the macro
+     - at most 1.25% a rail, fed at the Pad crossings
+     - 0.46% (3.25 mV) on ``VDD``, 0.43% (3.02 mV) on ``VSS``; 0.30% and 0.39% with every M9 pin at the supply
+     - R27
+   * - Utilization
+     - release 1.3's cap, 74%
+     - 72.6%
+     - R27 own check
+   * - SRAM paths (estimates)
+     - setup and hold at SS, hold at FF
+     - +138.4, +108.9 and +19.2 ps
+     - R27 own check
+   * - SRAM clock activity
+     - each SRAM's clock rate equal to its chip-enable duty
+     - equal for all seven (0.37% to 24.1% of the cycles)
+     - R27 own check
+   * - Spare cells
+     - release 1.3's rules
+     - 45 groups, every row point within 14.0 um of one, 0.99% of the cell area, none taken
+     - R27 own check
+   * - Scan
+     - every register on a chain, core_clk chains within one flop
+     - 10,422 of 10,422 scan flops; 1,479 and 1,480
+     - R27 own check
+   * - Equivalence
+     - synthesized netlist and the RTL, clock gates as enables
+     - 10,427 registers, 77 outputs and 551 macro inputs proved, both
+     - R27
+   * - Function
+     - release 1.5's twelve runs and cases at 1017.25 ps, with release 1.6's bench; decision at most 4,000 cycles
+     - 16 of 16 items; 2,294 cycles; gate simulation 24 of 24
+     - R27
+   * - Coverage and mutants
+     - 90%, 26 of 30, 14 of 20
+     - 100% of lines, 99.7% of branches; 28 of 30, 20 of 20
+     - R27
+   * - Routing, DRC, LVS
+     - clean
+     - 0 router violations, DRC and LVS clean
+     - R27
+   * - Four-copy column
+     - copies abutted north to south: seams clean, M9 straps meeting, south outputs on north inputs
+     - 3 seams with no new marker, 53 of 53 straps and 10 of 10 pins at each
+     - R27 own check
+   * - Timing models, reset
+     - within 10 ps; 12 four-state runs at 1017.25 ps
+     - 2,808 figures within 10 ps; 12 pass
+     - R27 own check

@@ -417,3 +417,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,277
      - r26_release
+   * - R27, release 1.7, column macro
+     - ca88556 (layout), views bc8dafd
+     - sign-off, whole, and the project's checks with the column forms
+     - +57.1
+     - 0
+     - +11.4
+     - 0 (3 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 7,325
+     - r27_column

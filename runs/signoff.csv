@@ -13,6 +13,20 @@ enfield_dls,setup_slack_ns,0.07452
 enfield_dls,synth_cells,39694
 enfield_dls,timed_endpoints,42052
 enfield_dls,wire_length_um,259726
+enfield_dls_column,bench_decision_cycles,2294
+enfield_dls_column,cell_area_um2,7325.4
+enfield_dls_column,core_area_um2,17118.7
+enfield_dls_column,die_area_um2,17496
+enfield_dls_column,excepted_endpoints,3920
+enfield_dls_column,exceptions,10
+enfield_dls_column,hold_slack_ns,0.011431
+enfield_dls_column,max_delays_ns,11.0173
+enfield_dls_column,period_ns,1.01725
+enfield_dls_column,power_mw,15.8011
+enfield_dls_column,setup_slack_ns,0.057077
+enfield_dls_column,synth_cells,38920
+enfield_dls_column,timed_endpoints,42224
+enfield_dls_column,wire_length_um,280722
 enfield_dls_compact,bench_decision_cycles,2294
 enfield_dls_compact,cell_area_um2,7384.29
 enfield_dls_compact,core_area_um2,17147.8
