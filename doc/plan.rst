@@ -2360,6 +2360,9 @@ their cells). The ranking loses 14 ps at sign-off against the row, where
 its two register groups lie 14 um apart against 23 um here, and the rate
 read 68 ps of its large margin. The register read keeps its slack.
 
+The SRAM gates' enables, read after the tree with propagated clocks,
+have +159.8 ps there and +180.6 ps with sign-off's extraction.
+
 Global route ended with 3 gcell edges over the capacity left after the
 15% held back on M5 to M7, each with free tracks, and none short of
 tracks. The tightest place is at (33.1, 62.7) um, 84% of what detailed

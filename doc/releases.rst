@@ -848,6 +848,10 @@ The table gives its targets and figures.
      - ranking, rate read and register read against release 1.5's
      - +67.8, +281.6 and +135.2 ps with sign-off's extraction (release 1.5: +82.0, +349.1 and +141.3 ps)
      - R27 own check
+   * - SRAM gates' enables
+     - met after the tree
+     - +159.8 ps after the tree, +180.6 ps with sign-off's extraction
+     - R27 own check
    * - SLVT share
      - at most 28%
      - 0

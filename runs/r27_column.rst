@@ -90,6 +90,12 @@ skew, and global route left no edge short of tracks.
      - +11.4 ps (FF)
      - +39.5 ps hold at SS
 
+The SRAM gates' enables are read after the tree with propagated clocks
+(``sram_gate_enables``): +159.8 ps after the tree, +168.0 ps after global
+route and +180.6 ps with sign-off's extraction (release 1.5: +240.3 ps).
+The register gates' enables have +142.6 ps and the older gates' +222.7
+ps there.
+
 The first global-route pass left 2,799 tracks of overflow on 1,833
 edges, 449 of them short of tracks (release 1.5: 987 on 829, 45 short),
 and the router's passes brought it to 14 edges over the adjusted
