@@ -244,6 +244,29 @@ estimates on the SRAMs' typical view); SLVT 0 of 44,689; utilization
 models (2,808 figures within 10 ps, reset budgets as in the integration
 notes, section 12); the feed points.
 
+Column forms of the layout checks
+=================================
+
+The floorplan, pin-offset and four-copy checks have column forms
+(``--column``, ``ARRAY_COLUMN=1``). On the layout the floorplan check
+passed 22 tests, the pin-offset check 10 north and south pairs, and the
+four-copy check 3 seams with no marker beyond the single macro's edges
+(450 s), 53 of 53 M9 straps meeting and 10 of 10 ring and strobe pins
+landing at each seam. ``make column-checks-fail`` ran each on its bad
+input, written at run time from the good DEFs, and every one failed with
+the message that names the fault:
+
+.. code-block:: text
+
+   ring_in_data[3] at x 64.08:  FAIL ring_band_clear ... ring_in_data[3] at x 64.08 under u_cqi_mem0
+   ring_out_data[2] + 0.48 um:  pin_offsets: FAIL, 1 problems
+                                pins seam 1: ring_out_data[2] of copy 0 ... does not land on ring_in_data[2] of copy 1
+   copy 1 one site east:        array_check: FAIL ... seam 1: the south copy stands 0.054 um off in x
+   copy 1 one row north:        array_check: FAIL ... seam 1: the outlines overlap by 0.270 um
+
+Without the options the row forms printed, on the results of every
+earlier level, what they printed before the change.
+
 Not checked here
 ================
 
