@@ -20,9 +20,11 @@ implemented again from synthesis (44,275 placed cells) and is a drop-in
 for release 1.4 at the chip's next base-layer tapeout. Release 1.6 is
 release 1.5 at 1105.92 MHz (43,963 placed cells), in release 1.5's
 outline and pins, so that the compact row of either chip variant takes
-either grade.
+either grade. Release 1.7 is release 1.5's function in a 108.00 x 162.00
+um outline (44,689 placed cells) for a chip that stacks the four copies
+in one column, fed from the chip's Pad straps across the column.
 
-![Routed layout of release 1.6 (R23): SRAMs, cells by unit, spare-cell groups, the register clock gates (magenta) and the SRAM clock gates (red)](runs/r23_layout.png)
+![Routed layout of release 1.7 (R27): SRAMs, cells by unit, spare-cell groups, the register clock gates (magenta) and the SRAM clock gates (red)](runs/r27_layout.png)
 
 ## Status
 
@@ -38,6 +40,7 @@ the records of its figures and its release.
 | 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20, again in R22 and R26) | [R19](runs/r19_metal_eco.rst), [R20](runs/r20_release.rst) |
 | 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | 17dbfac | SIGNOFF PASS (R22, again in R26) | [R21](runs/r21_low_power.rst), [R22](runs/r22_release.rst) |
 | 1.6 | 1.5's, implemented again from synthesis at the faster clock, with its own bench | 1105.92 MHz | 6f45dea | SIGNOFF PASS (R25, release run R26) | [R23](runs/r23_low_power_fast.rst), [R25](runs/r25_bench_correction.rst), [R26](runs/r26_release.rst) |
+| 1.7 | 1.5's, implemented again from synthesis in a 108.00 x 162.00 um column outline, with release 1.6's bench | 983.04 MHz | a743949 | SIGNOFF PASS (R27) | [R27](runs/r27_column.rst) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
@@ -49,8 +52,7 @@ exited 0. All seven signed off, every project check passed on all seven
 databases, and all seven routed DEFs and netlists equal the development
 builds. `signoff run --release` on release 1.6 then gave SIGNOFF PASS
 (R26). CI (`.ci/run`, 40 steps, release 1.6's bench sweep among them)
-passed on a30f243, the release record, in 18.7 minutes; later commits
-change only the README.
+passed on a30f243, the release record, in 18.7 minutes.
 
 Release 1.6 signs off with a bench of its own: release 1.5's, with a
 patch (`low_power_fast/tb.patch`) that counts a timed `ALERT` read from
@@ -61,11 +63,27 @@ periods from 850 to 1100 ps, where the locked one fails at 13, and the
 eight faulty copies of `dls_regs` fail it at the locked bench's case
 words (R25). Releases 1.4 and 1.5 keep the locked bench.
 
+Release 1.7 met every target on its first layout, and `signoff run
+signoff/enfield_dls_column.toml` ends in **SIGNOFF PASS** on it, with
+every project check passing, the column forms of the floorplan,
+pin-offset and four-copy checks among them (R27). Its release commit is
+a743949. The release run of that commit from a clean checkout, `make
+signoff` of all eight releases and `--release` on release 1.7, is not
+recorded here yet. In it all eight routed DEFs and netlists came out
+byte-identical to the development builds.
+
 The description of each release, with its targets, figures and runs, is
 in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
 
 ## What is open
 
+- Release 1.7's drop (0.46% on `VDD`) is the macro's own, from the Pad
+  crossings to the cells. The chip's Pad straps and V9 cuts are the chip
+  grid's share, and the chip's grid analysis must be done for the column.
+- The bad inputs of the column checks (`make column-checks-fail`, about
+  14 minutes) ran in R27. They are not part of CI or of `make signoff`.
+- Release 1.7's worst hold into an SRAM at FF (+19.2 ps into a BSR
+  SRAM's write data) rests on the SRAM's typical view.
 - Release 1.6's worst hold at FF (+8.1 ps) is a path into a BSR SRAM's
   write data, which rests on the SRAM's typical view.
 - The 59 registers that release 1.1's ECO added are on no scan chain.
@@ -116,41 +134,40 @@ in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
   rest of the die. Crossings were not searched in the shift mode. Both
   are the sign-off command's own limits.
 
-## Release 1.6 targets
+## Release 1.7 targets
 
-Release 1.6 is release 1.5's function and clock gating at 904.22 ps, in
-release 1.5's outline, pins and pin order. The figures below come from
-R23, on the second layout, which `make low-power-fast-gds
-low-power-fast-views` builds from commit fd97dc6, and the function
-figures from R25, with the level's bench on the same layout. Release 1.5's targets
-and those of the older releases are in the release datasheet.
+Release 1.7 is release 1.5's function, clock gating and clock in a
+108.00 x 162.00 um outline for a column of four copies. The figures below
+come from R27, on the layout that `make column-gds column-views` builds
+from the floorplan files of commit ca88556. The targets of release 1.6
+and of the older releases are in the release datasheet.
 
-| Target | Specification | Release 1.6 | Run |
+| Target | Specification | Release 1.7 | Run |
 |---|---|---|---|
-| Clock | 1105.92 MHz (904.22 ps) | setup slack +43.6 ps at SS with 5% OCV and the clock-gating checks, TNS 0 | R23 |
-| Hold | SS and FF | +36.1 ps at SS, +8.1 ps at FF | R23 |
-| Shift mode | 100 MHz | setup +3.52 ns, hold +36.1 ps at SS | R23 |
-| Power on the workload at TT | at most 20.0 mW | 17.73 mW (release 1.5: 16.08 mW at 983.04 MHz; release 1.2: 40.71 mW) | R23 |
-| Die area | pinned to release 1.5's 17,496 um2 | 17,496 um2 (162.00 x 108.00 um) | R23 |
-| Drop-in | outline, signal and supply pins, pin order as release 1.5's | equal (`frozen` against release 1.5's layout; LEF and pin order against `views_1.5/`, a check that failed on a moved pin) | R23 |
-| Path classes | every class met | met at every stage after the placement's timing repair; lane stage 5 to 6 the least (+43.5 ps with sign-off's extraction) | R23 own check |
-| SRAM gates' enables | met after the tree | +94.6 ps after the tree, +160.6 ps with sign-off's extraction | R23 own check |
-| SLVT share | at most 28% | 3.5% (1,527 of 43,963; 5.0% at placement) | R23 own check |
-| Port registers | within 5% of the period of their mean arrival (45.2 ps) | within 11.4 ps at SS | R23 |
-| core_clk insertion and skew at SS | at most 350 and 80 ps, all sinks | 234.9 and 48.6 ps over 10,364 sinks | R23 own check |
-| Clock slew at TT | at most 60 ps | 27.2 ps | R23 |
-| Static IR drop of the macro | at most 1.25% a rail | 0.45% (3.2 mV) | R23 |
-| Utilization | release 1.3's cap, 74% | 72.1% | R23 own check |
-| SRAM paths (estimates) | setup and hold at SS, hold at FF | +57.6, +93.3 and +7.3 ps | R23 own check |
-| SRAM clock activity | each SRAM's clock rate equal to its chip-enable duty | equal for all seven (0.35% to 23.2% of the cycles) | R23 own check |
-| Spare cells | release 1.3's groups and rules | release 1.3's 45 groups at the same places, none taken | R23 own check |
-| Scan | every register on a chain, core_clk chains within one flop | 10,422 of 10,422 scan flops; 1,479 and 1,480 | R23 own check |
-| Equivalence | synthesized netlist and the RTL, clock gates as enables | 10,422 registers, 77 outputs and 551 macro inputs proved, both | R23 |
-| Function | release 1.4's twelve runs and cases at 904.22 ps, with the level's bench; decision at most 4,000 cycles | 16 of 16 items; 2,294 cycles; gate simulation 24 of 24 | R25 |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% of lines, 99.7% of branches; 28 of 30, 20 of 20 | R25 |
-| Timed reads over periods | the `meet` case at 850 to 1100 ps, the faulty copies of `dls_regs` at the locked bench's words | passes at all 30 periods with offset 32; all eight copies fail as with the locked bench at 1017.25 ps | R25 own check |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean | R23 |
-| Timing models, four-copy row, reset | within 10 ps; arrayable; 12 four-state runs at 904.22 ps | 2,808 figures within 10 ps; 3 seams clean; 12 pass | R23 own check |
+| Clock | 983.04 MHz (1017.25 ps) | setup slack +57.1 ps at SS with 5% OCV and the clock-gating checks, TNS 0 | R27 |
+| Hold | SS and FF | +39.5 ps at SS, +11.4 ps at FF | R27 |
+| Shift mode | 100 MHz | setup +3.46 ns, hold +39.5 ps at SS | R27 |
+| Power on the workload at TT | at most 18.0 mW | 15.80 mW (release 1.5: 16.08 mW) | R27 |
+| Outline | 108.00 x 162.00 um, pinned | 108.00 x 162.00 um, 17,496 um2 | R27 |
+| Pin bands | free of SRAM halos; ring and strobe at one x north and south | west 64.32, east 40.32, north and south 4.32 um; nearest halos 12.77, 4.99, 46.07 and 3.72 um away | R27 own check |
+| Path classes | ranking, rate read, register read against release 1.5's | +67.8, +281.6 and +135.2 ps with sign-off's extraction (release 1.5: +82.0, +349.1, +141.3) | R27 own check |
+| SRAM gates' enables | met after the tree | +159.8 ps after the tree, +180.6 ps with sign-off's extraction | R27 own check |
+| SLVT share | at most 28% | 0 | R27 own check |
+| Port registers | within 5% of the period of their mean arrival (50.9 ps) | within 19.4 ps at SS | R27 |
+| core_clk insertion and skew at SS | at most 350 and 80 ps, all sinks | 251.5 and 64.7 ps over 10,364 sinks | R27 own check |
+| Clock slew at TT | at most 60 ps | 28.3 ps | R27 |
+| Static IR drop of the macro | at most 1.25% a rail, fed at the Pad crossings | 0.46% (3.25 mV) `VDD`, 0.43% `VSS`; 0.30% and 0.39% with every M9 pin at the supply | R27 |
+| Utilization | release 1.3's cap, 74% | 72.6% | R27 own check |
+| SRAM paths (estimates) | setup and hold at SS, hold at FF | +138.4, +108.9 and +19.2 ps | R27 own check |
+| SRAM clock activity | each SRAM's clock rate equal to its chip-enable duty | equal for all seven (0.37% to 24.1% of the cycles) | R27 own check |
+| Spare cells | release 1.3's rules | 45 groups, every row point within 14.0 um of one, none taken | R27 own check |
+| Scan | every register on a chain, core_clk chains within one flop | 10,422 of 10,422 scan flops; 1,479 and 1,480 | R27 own check |
+| Equivalence | synthesized netlist and the RTL, clock gates as enables | 10,427 registers, 77 outputs and 551 macro inputs proved, both | R27 |
+| Function | release 1.5's twelve runs and cases with release 1.6's bench; decision at most 4,000 cycles | 16 of 16 items; 2,294 cycles; gate simulation 24 of 24 | R27 |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% of lines, 99.7% of branches; 28 of 30, 20 of 20 | R27 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean | R27 |
+| Four-copy column | seams clean, M9 straps meeting, south outputs on north inputs | 3 seams with no new marker; 53 of 53 straps and 10 of 10 pins at each | R27 own check |
+| Timing models, reset | within 10 ps; 12 four-state runs | 2,808 figures within 10 ps; 12 pass | R27 own check |
 
 ## Layout of the repository
 
@@ -168,6 +185,8 @@ and those of the older releases are in the release datasheet.
 | `compact_eco/` | release 1.4, the metal-only change: its patches, design description, patch on release 1.3's netlist and make targets |
 | `low_power/` | release 1.5: its power patch, design description and make targets |
 | `low_power_fast/` | release 1.6: its design description, bench patch and make targets |
+| `column/` | release 1.7: its outline, SRAM placement, pin plan, design description and make targets |
+| `views_1.7/` | committed hand-off views of release 1.7 and its spare-cell map |
 | `views_1.6/` | committed hand-off views of release 1.6 and its spare-cell map |
 | `views_1.5/` | committed hand-off views of release 1.5 and its spare-cell map |
 | `views_1.4/` | committed hand-off views of release 1.4 and its spare-cell map with the taken cells |
@@ -176,34 +195,37 @@ and those of the older releases are in the release datasheet.
 | `views_1.2/` | committed hand-off views of release 1.2, for the chip at 1105.92 MHz |
 | `views/` | committed hand-off views of release 1.0 |
 | `scripts/` | the project's own checks and the landing script |
-| `signoff/` | sign-off configurations of the seven releases, locked limits of the five levels, pending list (empty) |
+| `signoff/` | sign-off configurations of the eight releases, locked limits of the six levels, pending list (empty) |
 | `runs/` | table of runs, run records, report excerpts, layout pictures |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
-tests, the sign-off command's lock, design, bench, coverage and mutant
-checks on releases 1.0 and 1.1 and its lock, design and bench checks on
-release 1.2, the proofs of the two surviving mutants on releases 1.0 and
-1.1, the flow through placement with its checks (`check-placed`,
-`check-floorplan`), `signoff run --early` on the placed design, the
-equivalence of the placed netlist with the RTL, the scan shift through
-all eight chains and the four-state reset run; and for release 1.2 its
-flow through placement, `signoff run --early` on it and the equivalence
-of its placed netlist with release 1.1's RTL; and for release 1.3 the
-lock, design and bench checks of its configuration, its flow through
-placement with the placed-design, floorplan and spare-cell checks,
-`signoff run --early` on its placed design and the equivalence of its
-placed netlist with release 1.1's RTL; and for release 1.4 its patched
-sources and the lock, design and bench checks of its configuration; and
-for release 1.5 its patched sources, the lock, design and bench checks of
-its configuration, its flow through placement with the placed-design,
-floorplan and spare-cell checks, `signoff run --early` on its placed
-design and the equivalence of its placed netlist with its RTL; and for
-release 1.6 the same steps as for release 1.5, on its own level at
-904.22 ps with its own bench, and the sweep of its timed reads over
-core periods with the faulty copies of `dls_regs`
-(`make low-power-fast-bench-sweep`, about a minute).
+tests, and for each release the steps below. A level with a layout of its
+own runs its flow through placement, since its outline, floorplan, pins
+or period are its own, while releases 1.1 and 1.4, which are made on
+another release's routed layout, run only the checks of their
+configurations. Coverage and mutants, about two and a half minutes a
+level, run in CI on releases 1.0 and 1.1, and on every release in its
+whole sign-off run.
+
+| Release | Steps in CI | Why |
+|---|---|---|
+| 1.0 | lock, design, bench, coverage and mutants; mutant proof; flow through placement with `check-placed` and `check-floorplan`; `--early`; placed netlist against the RTL; scan shift through all eight chains; four-state reset | the released RTL and the base flow |
+| 1.1 | patched sources; lock, design, bench, coverage and mutants; mutant proof | an ECO on release 1.0's layout |
+| 1.2 | lock, design and bench; flow through placement; `--early`; placed netlist against release 1.1's RTL | its own layout at 904.22 ps |
+| 1.3 | lock, design and bench; flow through placement with the placed-design, floorplan and spare-cell checks; `--early`; placed netlist against release 1.1's RTL | its own outline, floorplan and spare cells |
+| 1.4 | patched sources; lock, design and bench | a metal change on release 1.3's layout |
+| 1.5 | patched sources; the steps of release 1.3, against its own RTL | its own layout with clock gates |
+| 1.6 | its bench; the steps of release 1.5 at 904.22 ps; the sweep of its timed reads with the faulty copies of `dls_regs` (about a minute) | its own period and bench |
+| 1.7 | the steps of release 1.5 with the column form of the floorplan check | its own outline, pins and grid |
+
+CI passed 46 steps on a743949 in 22.1 minutes, with release 1.7's
+release run on the same machine beside it, over the 20-minute aim. Release
+1.7's steps take about 2 minutes of it (lock, design and bench 34 s,
+placement 41 s, floorplan 10 s, equivalence 26 s) and its `--early` 134
+s in the background. CI alone on a30f243, before release 1.7, took 18.7
+minutes.
 
 `make signoff` rebuilds every stage of release 1.0 from RTL to GDS and the
 hand-off views, runs the project's checks (clock tree, SRAM paths, SLVT
@@ -226,9 +248,12 @@ and the DRC runs with seeds 1 to 3, whose windows must hold every new
 shape. Next it builds release 1.5 in `build/low_power` from synthesis of
 its patched RTL to GDS and views, runs release 1.3's checks there (with
 the drop-in against `views_1.4/`) and release 1.5's whole sign-off run.
-Last it builds release 1.6 in `build/low_power_fast` at 904.22 ps, runs
+Next it builds release 1.6 in `build/low_power_fast` at 904.22 ps, runs
 the same checks there at that period (with the drop-in against
 `views_1.5/`), the sweep of its bench's timed reads and release 1.6's
+whole sign-off run. Last it builds release 1.7 in `build/column`, runs
+release 1.5's checks there with the column forms of the pin-offset and
+four-copy checks and the check of its IR feed points, and release 1.7's
 whole sign-off run. It fails if anything fails. Each level's
 `*-signoff` target also builds the other level's routed layout that its
 `frozen` entry reads. `make eco-views` and `make fast-views` write
