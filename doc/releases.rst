@@ -807,10 +807,14 @@ notes, section 12). The RTL is release 1.5's and the bench release
 1.5's settings and its own outline, SRAM placement, pin plan and grid.
 Its views are in ``views_1.7/``, and ``runs/r27_column.rst`` has the run.
 
-Release 1.7 met every target on its first layout, built from the
-floorplan files of commit ca88556, and ``signoff run
-signoff/enfield_dls_column.toml`` ends in **SIGNOFF PASS** on it (R27).
-The table gives its targets and figures.
+Release 1.7 is commit a743949, and it is signed off. It met every target
+on its first layout, built from the floorplan files of commit ca88556,
+and ``signoff run signoff/enfield_dls_column.toml`` ends in **SIGNOFF
+PASS** on it (R27). From a clean checkout of a743949 with an empty build
+folder, ``make signoff`` rebuilt it with releases 1.0 to 1.6 in 195
+minutes, and its layout equals R27's file for file. Its sign-off there
+and the ``--release`` run both ended in SIGNOFF PASS (R28,
+``runs/r28_release.rst``). The table gives its targets and figures.
 
 .. list-table:: Targets and figures of release 1.7
    :header-rows: 1

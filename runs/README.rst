@@ -427,3 +427,13 @@ corners, and a routed run gives the sign-off figures where it has them.
      - 0
      - 7,325
      - r27_column
+   * - R28, release 1.7
+     - a743949
+     - eight releases, sign-off, whole, all SIGNOFF PASS; release 1.7, release (SIGNOFF PASS)
+     - +57.1
+     - 0
+     - +11.4
+     - 0 (3 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 7,325
+     - r28_release
