@@ -33,26 +33,27 @@ the records of its figures and its release.
 
 | Release | Function | core_clk | Commit | Sign-off | Records |
 |---|---|---|---|---|---|
-| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14, R16, R18, R20, R22 and R26) | [R10](runs/r10_strap_pitch.rst), [R12](runs/r12_release.rst) |
-| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16, R18, R20, R22 and R26) | [R13](runs/r13_eco.rst), [R14](runs/r14_release.rst) |
-| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18, R20, R22 and R26) | [R15](runs/r15_speed_grade.rst), [R16](runs/r16_release.rst) |
-| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20, R22 and R26) | [R17](runs/r17_compact.rst), [R18](runs/r18_release.rst) |
-| 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20, again in R22 and R26) | [R19](runs/r19_metal_eco.rst), [R20](runs/r20_release.rst) |
-| 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | 17dbfac | SIGNOFF PASS (R22, again in R26) | [R21](runs/r21_low_power.rst), [R22](runs/r22_release.rst) |
-| 1.6 | 1.5's, implemented again from synthesis at the faster clock, with its own bench | 1105.92 MHz | 6f45dea | SIGNOFF PASS (R25, release run R26) | [R23](runs/r23_low_power_fast.rst), [R25](runs/r25_bench_correction.rst), [R26](runs/r26_release.rst) |
-| 1.7 | 1.5's, implemented again from synthesis in a 108.00 x 162.00 um column outline, with release 1.6's bench | 983.04 MHz | a743949 | SIGNOFF PASS (R27) | [R27](runs/r27_column.rst) |
+| 1.0 | released RTL | 983.04 MHz | f0ab8fc | SIGNOFF PASS (R12, again in R14, R16, R18, R20, R22, R26 and R28) | [R10](runs/r10_strap_pitch.rst), [R12](runs/r12_release.rst) |
+| 1.1 | 1.0 with `AVG_SHIFT`, by ECO on 1.0's layout | 983.04 MHz | de83827 | SIGNOFF PASS (R14, again in R16, R18, R20, R22, R26 and R28) | [R13](runs/r13_eco.rst), [R14](runs/r14_release.rst) |
+| 1.2 | 1.1's, implemented again from synthesis | 1105.92 MHz | fdeb837 | SIGNOFF PASS (R16, again in R18, R20, R22, R26 and R28) | [R15](runs/r15_speed_grade.rst), [R16](runs/r16_release.rst) |
+| 1.3 | 1.1's, implemented again in a 162.00 x 108.00 um outline with spare cells | 983.04 MHz | cb16508 | SIGNOFF PASS (R18, again in R20, R22, R26 and R28) | [R17](runs/r17_compact.rst), [R18](runs/r18_release.rst) |
+| 1.4 | 1.3 with `ALERT`, in metal alone on 1.3's layout | 983.04 MHz | f1dc2bd | SIGNOFF PASS (R20, again in R22, R26 and R28) | [R19](runs/r19_metal_eco.rst), [R20](runs/r20_release.rst) |
+| 1.5 | 1.4's, with idle SRAMs' and registers' clocks stopped, implemented again from synthesis | 983.04 MHz | 17dbfac | SIGNOFF PASS (R22, again in R26 and R28) | [R21](runs/r21_low_power.rst), [R22](runs/r22_release.rst) |
+| 1.6 | 1.5's, implemented again from synthesis at the faster clock, with its own bench | 1105.92 MHz | 6f45dea | SIGNOFF PASS (R25, release run R26, again in R28) | [R23](runs/r23_low_power_fast.rst), [R25](runs/r25_bench_correction.rst), [R26](runs/r26_release.rst) |
+| 1.7 | 1.5's, implemented again from synthesis in a 108.00 x 162.00 um column outline, with release 1.6's bench | 983.04 MHz | a743949 | SIGNOFF PASS (R27, release run R28) | [R27](runs/r27_column.rst), [R28](runs/r28_release.rst) |
 
 The tags v1.0 and v1.1 of the development repository are not carried
 into this one, so each release is named by its commit.
 
-Releases 1.0 to 1.6 are closed. Each release run ended in **SIGNOFF
-PASS** with nothing open. From a clean checkout of 6f45dea with an empty
-build folder, `make signoff` rebuilt all seven releases in 177 minutes and
-exited 0. All seven signed off, every project check passed on all seven
-databases, and all seven routed DEFs and netlists equal the development
-builds. `signoff run --release` on release 1.6 then gave SIGNOFF PASS
-(R26). CI (`.ci/run`, 40 steps, release 1.6's bench sweep among them)
-passed on a30f243, the release record, in 18.7 minutes.
+Releases 1.0 to 1.7 are closed. Each release run ended in **SIGNOFF
+PASS** with nothing open. From a clean checkout of a743949 with an empty
+build folder and an empty `HOME`, `make signoff` rebuilt all eight
+releases in 195 minutes and exited 0. All eight signed off, every project
+check passed on all eight databases, and all eight routed DEFs and
+netlists equal the development builds. `signoff run --release` on
+release 1.7 then gave SIGNOFF PASS (R28). CI (`.ci/run`, 46 steps)
+passed on a743949, the release commit, in 22.1 minutes. Later commits
+change only records and documents.
 
 Release 1.6 signs off with a bench of its own: release 1.5's, with a
 patch (`low_power_fast/tb.patch`) that counts a timed `ALERT` read from
@@ -67,10 +68,7 @@ Release 1.7 met every target on its first layout, and `signoff run
 signoff/enfield_dls_column.toml` ends in **SIGNOFF PASS** on it, with
 every project check passing, the column forms of the floorplan,
 pin-offset and four-copy checks among them (R27). Its release commit is
-a743949. The release run of that commit from a clean checkout, `make
-signoff` of all eight releases and `--release` on release 1.7, is not
-recorded here yet. In it all eight routed DEFs and netlists came out
-byte-identical to the development builds.
+a743949, and its release run is R28.
 
 The description of each release, with its targets, figures and runs, is
 in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
