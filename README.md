@@ -52,8 +52,9 @@ releases in 195 minutes and exited 0. All eight signed off, every project
 check passed on all eight databases, and all eight routed DEFs and
 netlists equal the development builds. `signoff run --release` on
 release 1.7 then gave SIGNOFF PASS (R28). CI (`.ci/run`, 46 steps)
-passed on a743949, the release commit, in 22.1 minutes. Later commits
-change only records and documents.
+passed on a743949, the release commit, and on 9a6da33, alone on the
+machine, in 20.0 minutes. Commits after a743949 change only records and
+documents.
 
 Release 1.6 signs off with a bench of its own: release 1.5's, with a
 patch (`low_power_fast/tb.patch`) that counts a timed `ALERT` read from
@@ -218,12 +219,12 @@ whole sign-off run.
 | 1.6 | its bench; the steps of release 1.5 at 904.22 ps; the sweep of its timed reads with the faulty copies of `dls_regs` (about a minute) | its own period and bench |
 | 1.7 | the steps of release 1.5 with the column form of the floorplan check | its own outline, pins and grid |
 
-CI passed 46 steps on a743949 in 22.1 minutes, with release 1.7's
-release run on the same machine beside it, over the 20-minute aim. Release
-1.7's steps take about 2 minutes of it (lock, design and bench 34 s,
-placement 41 s, floorplan 10 s, equivalence 26 s) and its `--early` 134
-s in the background. CI alone on a30f243, before release 1.7, took 18.7
-minutes.
+CI passed 46 steps on 9a6da33 in 20.0 minutes, alone on the machine, at
+its 20-minute aim. Release 1.7's steps take 77 s of it (lock, design and
+bench 28 s, placement 27 s, floorplan 7 s, equivalence 14 s) and its
+`--early` 116 s in the background. On a743949, with release 1.7's release
+run beside it, CI took 22.1 minutes. Before release 1.7 (a30f243) it took
+18.7 minutes.
 
 `make signoff` rebuilds every stage of release 1.0 from RTL to GDS and the
 hand-off views, runs the project's checks (clock tree, SRAM paths, SLVT
