@@ -134,9 +134,9 @@ Each was settled in the specification and has a test.
      - Reports for two slots merge in one shadow bank when L2 goes on
        after ``tlast``, or after an ignored strobe.
      - high
-     - ``ingest_tready`` stays low from ``tlast`` to the next strobe. An
-       overrun strobe clears the shadow reported map and keeps pending
-       throughput resets.
+     - ``ingest_tready`` stays low from ``tlast`` until the swap or clear
+       of the strobe that takes the ``tlast`` beat. An overrun strobe
+       clears the shadow reported map and keeps pending throughput resets.
      - ``case=tlast``, ``case=overrun``
    * - R2-2
      - A requeued retransmission loses its place to a new push and is

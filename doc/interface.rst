@@ -204,12 +204,14 @@ counts in ``RTX_DROPS``.
 2.1 Slot boundaries
 -------------------
 
-``ingest_tlast`` marks the last record of a slot's reports. After a beat
-with ``ingest_tlast`` has been accepted, ``ingest_tready`` stays low until
-the next strobe, accepted or overrun. Records accepted before the swap of
-an accepted strobe belong to the decision that it starts. Records after
-it belong to the next slot. If a strobe arrives before ``ingest_tlast``,
-the records still to come are taken for the next slot.
+``ingest_tlast`` marks the last record of a slot's reports. A strobe
+takes every record accepted at or before its cycle 1, the edge after its
+capture edge (specification, section 2.1). An accepted strobe's decision
+serves them, and an overrun clears the reports among them with the shadow
+reported map. From cycle 1, ``ingest_tready`` is low until the swap or
+the clear, and later records belong to the next slot. After a beat with
+``ingest_tlast`` has been accepted, ``ingest_tready`` stays low until the
+swap or clear of the strobe that takes that beat.
 
 ``ingest_tready`` is also low while the initialization after reset runs,
 and while a retransmission request waits for the retransmission service
@@ -466,9 +468,11 @@ or resource.
        ends the ingest hold, keeps pending throughput resets. The running
        work goes on.
    * - Strobe before ``ingest_tlast``
-     - Accepted if idle. Records after the swap go to the next slot.
+     - Accepted if idle. It takes the records accepted at or before its
+       cycle 1, and later ones go to the next slot (section 2.1).
    * - Reports after ``ingest_tlast``
-     - Held back by ``ingest_tready`` until the next strobe.
+     - Held back by ``ingest_tready`` until the swap or clear of the strobe
+       that takes the ``ingest_tlast`` beat (section 2.1).
    * - Rate-table staging write and commit
      - A staging write cancels a pending commit. The lanes keep their
        last loaded table until a commit meets an accepted strobe.

@@ -50,9 +50,10 @@ accepted on the grant stream. The steps are listed in the table below.
      - Cycles (6 lanes)
      - Cycles (9 lanes)
    * - Swap
-     - Records already accepted at the port are written, then the shadow
-       banks become active, the reported maps move, the drained mask and
-       served table clear, and the lanes load a committed rate table
+     - Records accepted at the port at or before cycle 1 are written, then
+       the shadow banks become active, the reported maps move, the drained
+       mask and served table clear, and the lanes load a committed rate
+       table
      - 2 to 6
      - 2 to 6
    * - Retransmissions
