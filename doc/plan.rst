@@ -440,7 +440,10 @@ is fixed:
   registers in the cycle after the edge that samples it at its port. A
   read of ``OVERRUNS``, ``RTX_DROPS`` or ``ALERT`` therefore counts an
   event sampled on E2 or earlier, and not one sampled on E3 or later; an
-  event sampled on E3 is the one in the read's capture cycle.
+  event sampled on E3 is the one in the read's capture cycle. A
+  retransmission request that waits in the port register for the
+  retransmission service counts as an event sampled on the edge at which
+  the service ends, and leaves the port register one edge later.
 
 A request edge inside the first flop's setup window of a core edge can
 move E1 by one edge.
