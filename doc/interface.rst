@@ -407,7 +407,7 @@ zero and ignore writes.
      - 6
      - bits 3:0 hold the averaging window shift ``k`` of the throughput
        update; bits 15:4 read zero. A write whose whole 16-bit value is 4
-       to 10 sets ``k``; any other write is ignored. Release 1.1 only
+       to 10 sets ``k``; any other write is ignored. From release 1.1 on
    * - 0x0C
      - ``ALERT``
      - RO
@@ -420,8 +420,8 @@ zero and ignore writes.
        the ``core_clk`` cycle in which the core side performs the access
        and captures the read data (specification, section 4.2). Writes
        are ignored and don't clear the bit, and reads of other addresses
-       don't clear it. Bits 15:1 read zero. Release 1.4 only; in earlier
-       releases 0x0C is unlisted
+       don't clear it. Bits 15:1 read zero. From release 1.4 on; in
+       earlier releases 0x0C is unlisted
    * - 0x10 to 0x1F
      - ``RATE[0]`` to ``RATE[15]``
      - RW
@@ -489,14 +489,14 @@ or resource.
      - The running sweep keeps its ``k`` for every UE; the new one applies
        from the next sweep.
    * - Overrun strobe or dropped retransmission request in the capture
-       cycle of a ring read of ``ALERT`` (release 1.4)
+       cycle of a ring read of ``ALERT`` (from release 1.4 on)
      - The read returns the bit as it stood before that cycle, and the
        bit is set again at its end, so the next read of ``ALERT`` reports
        the event. No event goes unreported.
-   * - Ring write to ``ALERT`` (release 1.4)
+   * - Ring write to ``ALERT`` (from release 1.4 on)
      - Ignored: the bit keeps its value and no register changes.
    * - Several overrun strobes and dropped requests between two reads of
-       ``ALERT`` (release 1.4)
+       ``ALERT`` (from release 1.4 on)
      - The next read returns 1 once, and the read after it returns 0 if
        no event came in between. ``OVERRUNS`` and ``RTX_DROPS`` still
        count each event and wrap.
