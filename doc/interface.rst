@@ -125,9 +125,11 @@ ports by edge.
      - both
      - scan chain outputs
 
-West and east pins stand at identical offsets, so that ``strobe_out`` and
+The Edge column gives the edges of the row of four copies, in which west
+and east pins stand at identical offsets, so that ``strobe_out`` and
 ``ring_out_*`` of one copy land on ``strobe_in`` and ``ring_in_*`` of its
-east neighbour.
+east neighbour. Release 1.7 has other edges, given in its section of the
+integration notes, section 12.
 
 2 Report ingest
 ===============
