@@ -311,7 +311,8 @@ with ``ring_in_valid`` low.
        last collect
    * - 0
      - 0
-     - data valid: on a collect, bytes 2 and 3 hold read data
+     - data valid: on a collect, bytes 2 and 3 hold read data. With it
+       clear, bytes 2 and 3 are undefined
    * - 1
      - 7:0
      - register address
@@ -329,7 +330,8 @@ counts 0 to 3 from the west, and each packet reaches its copy once.
 
 The addressed copy acts as follows.
 
-- Ring domain or core domain in reset: the packet passes unserved.
+- Ring domain or core domain in reset: the packet passes unserved with
+  the busy bit clear, whatever the state of the handshake.
 - Read or write while the handshake is busy: the packet passes with the
   busy bit set and is not served. The pending access is not disturbed.
 - Write: the copy sets served, takes address and data, and writes the
@@ -338,7 +340,8 @@ The addressed copy acts as follows.
   and reads the register through the handshake into the holding register.
 - Collect: the copy sets served, puts the holding register into bytes 2
   and 3 with the data valid bit, reports and clears the error flag. A
-  collect never finds the handshake busy.
+  collect never finds the handshake busy. A write or a collect leaves the
+  holding register and its valid flag as they are.
 - None: the packet passes unchanged except for the hop count.
 
 A read therefore takes two packets: the read, then a collect at least 12
