@@ -400,7 +400,9 @@ zero and ignore writes.
      - ``DECISION_CYCLES``
      - RO
      - 0
-     - length of the last decision in cycles, limited to 65,535
+     - the cycle of the last decision, counted from its cycle 0
+       (specification, section 2.1), in which the end-of-slot beat was
+       accepted, limited to 65,535
    * - 0x07
      - ``RTX_LEVEL``
      - RO
