@@ -135,8 +135,13 @@ integration notes, section 12.
 ===============
 
 The ingest port is an AXI4-Stream slave with 128-bit beats, one record a
-beat. ``ingest_tready`` may be low for any number of cycles. Records are
-processed in the order received. Bits 127:124 give the record type.
+beat. Outside the holds of section 2.1, a record that waits at the port
+is accepted 2 cycles after the record before it, or up to 3 cycles after
+a UE report, and up to 6 cycles after a UE report while the update sweep
+runs. A stream of UE reports is thus accepted every 3 cycles, or every 6
+while the update sweep runs, and a stream of other records every 2
+cycles. Records are processed in the order received. Bits 127:124 give
+the record type.
 
 .. list-table:: Record types
    :header-rows: 1
