@@ -84,10 +84,15 @@ accepted on the grant stream. The steps are listed in the table below.
      - about 3,560 of 4,000
      - about 2,540 of 4,000
    * - Update sweep
-     - EWMA of all 256 UEs into the shadow throughput bank, after the
-       sequencer ends
-     - about 800, outside the 4,000
-     - about 800, outside the 4,000
+     - EWMA of all 256 UEs into the shadow throughput bank, from the edge
+       at which the end-of-slot beat is queued. It takes 2 cycles to
+       start, then at most 3 cycles a UE, plus at most 3 cycles for each
+       report written meanwhile. Reports and sweep steps alternate, so at
+       most 256 reports are written meanwhile.
+     - at most 770, or 1,538 under a continuous report stream, outside
+       the 4,000
+     - at most 770, or 1,538 under a continuous report stream, outside
+       the 4,000
 
 A strobe is a rising edge of the registered ``strobe_in``. A strobe is
 accepted when the block is idle: no decision, no update sweep and no
