@@ -53,9 +53,9 @@ accepted on the grant stream. The steps are listed in the table below.
      - Records accepted at the port at or before cycle 1 are written, then
        the shadow banks become active, the reported maps move, the drained
        mask and served table clear, and the lanes load a committed rate
-       table
-     - 2 to 6
-     - 2 to 6
+       table. Pass 1 starts at the swap's edge.
+     - 2 to 7
+     - 2 to 7
    * - Retransmissions
      - The queue entries present at the swap are served first, one per
        free subband, overlapped with pass 1
@@ -65,9 +65,17 @@ accepted on the grant stream. The steps are listed in the table below.
      - Every UE through the lanes, best two candidates per subband
      - 768 + 8
      - 512 + 8
+   * - Handover k
+     - One cycle between the end of metric pass k and the ranking, and
+       the cycle that ends assignment k
+     - 2
+     - 2
    * - Assignment k
      - Unassigned subbands in descending winner metric, with buffer
-       deduction
+       deduction. The ranking of n subbands takes n + 4 cycles. A subband
+       then takes 5 cycles when it goes to a UE's first grant of the
+       decision, 4 to a UE granted before, and 2 when both candidates are
+       drained.
      - ranking 18 + 4, then at most 5 a subband
      - ranking 18 + 4, then at most 5 a subband
    * - Rescan
@@ -76,13 +84,14 @@ accepted on the grant stream. The steps are listed in the table below.
      -
      -
    * - End of slot
-     - The end-of-slot beat
-     - 2
-     - 2
+     - The end-of-slot beat is queued, reaches the port register and is
+       accepted
+     - 3
+     - 3
    * - Worst case
-     - Four passes
-     - about 3,560 of 4,000
-     - about 2,540 of 4,000
+     - Four passes (section 7)
+     - at most 3,570 of 4,000
+     - at most 2,546 of 4,000
    * - Update sweep
      - EWMA of all 256 UEs into the shadow throughput bank, from the edge
        at which the end-of-slot beat is queued. It takes 2 cycles to
@@ -624,11 +633,13 @@ mean clock arrival at the registers.
 In ``shift`` every port has 30% of 10 ns.
 
 The decision length is at most 4,000 cycles for 256 reported UEs without
-back-pressure. At 6 lanes four passes take at most
-``6 + 4 x (776 + 22 + 5 x 18) + 2`` = 3,560 cycles, plus a few cycles of
-handover between steps. At 9 lanes, as built, a pass takes 2 cycles a UE,
-so four passes take at most ``6 + 4 x (520 + 22 + 5 x 18) + 2`` = 2,536
-cycles. The testbench's workload run measures 2,294 cycles (R07).
+back-pressure. By the steps of section 2.1 it is the swap, then for each
+pass the metric pass, the handover of 2 cycles, the ranking and the
+assignment, then the end-of-slot beat. At 6 lanes four passes take at
+most ``7 + 4 x (776 + 2 + 22 + 5 x 18) + 3`` = 3,570 cycles. At 9 lanes,
+as built, a pass takes 2 cycles a UE, so four passes take at most
+``7 + 4 x (520 + 2 + 22 + 5 x 18) + 3`` = 2,546 cycles. The testbench's
+workload run measures 2,294 cycles (R07).
 
 8 Verification
 ==============
