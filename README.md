@@ -224,7 +224,11 @@ its 20-minute aim. Release 1.7's steps take 77 s of it (lock, design and
 bench 28 s, placement 27 s, floorplan 7 s, equivalence 14 s) and its
 `--early` 116 s in the background. On a743949, with release 1.7's release
 run beside it, CI took 22.1 minutes. Before release 1.7 (a30f243) it took
-18.7 minutes.
+18.7 minutes. On 2f2e24e, whose commits after 9a6da33 change documents
+only, CI passed the same 46 steps alone on the machine in 23.7 minutes,
+over the aim. Release 1.7's five foreground steps took 113 s there
+against 77 s on 9a6da33, with the same inputs, so the machine ran them
+more slowly; the other steps' times on 9a6da33 are not on record.
 
 `make signoff` rebuilds every stage of release 1.0 from RTL to GDS and the
 hand-off views, runs the project's checks (clock tree, SRAM paths, SLVT
