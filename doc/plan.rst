@@ -67,9 +67,11 @@ accepted on the grant stream. The steps are listed in the table below.
      - 512 + 8
    * - Handover k
      - One cycle between the end of metric pass k and the ranking, and
-       the cycle that ends assignment k
-     - 2
-     - 2
+       the cycle that ends assignment k. A pass that finds no subband to
+       rank ends one cycle after its metric pass, with no ranking or
+       assignment.
+     - 2, or 1 with no subband to rank
+     - 2, or 1 with no subband to rank
    * - Assignment k
      - Unassigned subbands in descending winner metric, with buffer
        deduction. The ranking of n subbands takes n + 4 cycles. A subband
@@ -190,13 +192,12 @@ once, so later subbands of the same ranking see it drained.
 2.6 Passes and the end of a decision
 ------------------------------------
 
-The sequencer ends after the assignment of pass k when any of the
-following holds.
+The sequencer ends after pass k when any of the following holds.
 
 - All 18 subbands are assigned (by retransmissions or grants).
-- Assignment k found no subband to rank, that is no unassigned subband
-  with a valid candidate 1. Retransmission grants are made before
-  assignment 1 begins.
+- Pass k found no subband to rank, that is no unassigned subband with a
+  valid candidate 1. Retransmission grants are made before this is
+  decided for pass 1.
 - k is 4.
 
 It then queues the end-of-slot beat, which carries ``grant_tlast``, the
@@ -635,9 +636,11 @@ In ``shift`` every port has 30% of 10 ns.
 The decision length is at most 4,000 cycles for 256 reported UEs without
 back-pressure. By the steps of section 2.1 it is the swap, then for each
 pass the metric pass, the handover of 2 cycles, the ranking and the
-assignment, then the end-of-slot beat. At 6 lanes four passes take at
-most ``7 + 4 x (776 + 2 + 22 + 5 x 18) + 3`` = 3,570 cycles. At 9 lanes,
-as built, a pass takes 2 cycles a UE, so four passes take at most
+assignment, then the end-of-slot beat. A pass that finds no subband to
+rank is shorter than any other, so the bounds below hold for it too. At
+6 lanes four passes take at most
+``7 + 4 x (776 + 2 + 22 + 5 x 18) + 3`` = 3,570 cycles. At 9 lanes, as
+built, a pass takes 2 cycles a UE, so four passes take at most
 ``7 + 4 x (520 + 2 + 22 + 5 x 18) + 3`` = 2,546 cycles. The testbench's
 workload run measures 2,294 cycles (R07).
 
