@@ -127,6 +127,12 @@ in the release datasheet, [`doc/releases.rst`](doc/releases.rst).
   is high or not. For a compiled SRAM it is an upper estimate. The grant
   FIFO words' enables have the least slack of the new gates (+169.3 ps at
   SS).
+- The case generator's shortest-decision estimate, which places an
+  `AVG_SHIFT` write within half of a decision, takes 18 + 4 ranking
+  cycles a pass, so it is up to 23 cycles a pass long for a pass that
+  ranks fewer subbands (section 2.1 of the specification). With the
+  ranked subbands counted, the generator writes the same cases (run by
+  hand on c6346e0's model, not committed).
 - The DRC deck sampled 50 of the die's 247 windows (38 of 187 on release
   1.3's and 1.4's smaller die). For release 1.4 the runs with seeds 1 to
   3 drew every window that holds a new shape of the change, but not the
